@@ -137,18 +137,39 @@ module pnc_demod
   logic [LINE_W-1:0] dp_target;
 
   assign dp_target = LINE_W'(dp_step - 1'b1);
-  assign dp_write = dp_busy && dp_step != '0;
-  assign dp_line = dp_target;
-  assign dp_value = DP_W'($signed(samples[work_bank][dp_target]) - pen);
+  // The write is registered, so that the sample buffer's write decode gets a cycle of its own. Each line is
+  // read once and written once, so the later write meets no read of the same entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dp_write <= 1'b0;
+    end else begin
+      dp_write <= dp_busy && dp_step != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dp_line <= dp_target;
+    dp_value <= DP_W'($signed(samples[work_bank][dp_target]) - pen);
+  end
 
   // RESIDUAL
   logic [LINE_W-1:0] residual_line;
 
   assign residual_line = mix_step[4:1];
 
+  // The line's error is picked in the first cycle of its two and added to p in the second, so that the wires
+  // from the lanes have a cycle without the adder. The errors stand for the whole sweep.
+  logic signed [RESIDUAL_W-1:0] err_pick;
+
+  always_ff @(posedge clk) begin
+    if (mix_busy && !mix_step[0]) begin
+      err_pick <= $signed(line_err[residual_line]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (use_residual) begin
-      residual_q <= ERR_W'($signed(line_err[residual_line]) + RESIDUAL_W'(pen));
+      residual_q <= ERR_W'(err_pick + RESIDUAL_W'(pen));
     end
   end
 

@@ -31,8 +31,8 @@ module pnc_lane
   input  logic                                            err_bank,
 
   // OPERANDS
-  input  logic [REF_W-1:0]                                filter_x,
-  input  logic [GX_W-1:0]                                 update_gx,
+  input  logic [REF_W-1:0]                                filter_x_next,
+  input  logic [GX_W-1:0]                                 update_gx_next,
   input  logic [1:0][LINES_PER_LANE-1:0][DP_W-1:0]        line_dp,
 
   // LINE ERRORS BEFORE CLAMPING
@@ -107,6 +107,15 @@ module pnc_lane
         end
       end
     end
+  end
+
+  // OPERAND REGISTERS
+  logic [REF_W-1:0] filter_x;
+  logic [GX_W-1:0]  update_gx;
+
+  always_ff @(posedge clk) begin
+    filter_x <= filter_x_next;
+    update_gx <= update_gx_next;
   end
 
   // UPDATE PRODUCT

@@ -61,8 +61,8 @@ module pnc_part
   logic [HOP_W-1:0]                            hop_q;
   logic [4:0]                                  tap_q;
   logic                                        update_en_q;
-  logic [REF_W-1:0]                            filter_x;
-  logic [GX_W-1:0]                             update_gx;
+  logic [REF_W-1:0]                            filter_x_next;
+  logic [GX_W-1:0]                             update_gx_next;
   logic                                        dp_write;
   logic [LINE_W-1:0]                           dp_line;
   logic [DP_W-1:0]                             dp_value;
@@ -103,8 +103,8 @@ module pnc_part
     .hop_q           (hop_q),
     .tap_q           (tap_q),
     .update_en_q     (update_en_q),
-    .filter_x        (filter_x),
-    .update_gx       (update_gx),
+    .filter_x_next   (filter_x_next),
+    .update_gx_next  (update_gx_next),
     .dp_write        (dp_write),
     .dp_line         (dp_line),
     .dp_value        (dp_value),
@@ -199,8 +199,8 @@ module pnc_part
       .err_valid     (err_valid),
       .err_line      (err_line),
       .err_bank      (err_bank),
-      .filter_x      (filter_x),
-      .update_gx     (update_gx),
+      .filter_x_next (filter_x_next),
+      .update_gx_next(update_gx_next),
       .line_dp       (lane_dp),
       .line_err      (line_err[FIRST +: LINES_PER_LANE])
     );

@@ -38,8 +38,8 @@ module pnc_part_in
   output logic                                            update_en_q,
 
   // LANE OPERANDS
-  output logic [REF_W-1:0]                                filter_x,
-  output logic [GX_W-1:0]                                 update_gx,
+  output logic [REF_W-1:0]                                filter_x_next,
+  output logic [GX_W-1:0]                                 update_gx_next,
 
   // SAMPLE BUFFER
   input  logic                                            dp_write,
@@ -117,12 +117,14 @@ module pnc_part_in
     end
   end
 
-  // The update multiplies one cycle after the read, the filter two
+  // The update multiplies one cycle after the read, the filter two. The last register of each operand stands
+  // in every lane, so that the wires from the spine to the lane bands get a whole cycle.
   always_ff @(posedge clk) begin
     x_delay <= x_q;
-    filter_x <= x_delay;
-    update_gx <= gx_q;
   end
+
+  assign filter_x_next = x_delay;
+  assign update_gx_next = gx_q;
 
   // BANK SELECTION
   logic fill_bank;
