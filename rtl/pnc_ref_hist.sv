@@ -386,16 +386,29 @@ module pnc_ref_hist
   // ASSERTIONS
   // Each broadcast value may change only in the first cycle of its hold, which
   // is the proof behind the multicycle constraint on these five ports.
+  // Checking begins the cycle after reset. Its enable is a 4-bit code, so that a gate-level run that starts
+  // from all ones or from random register values does not check before its first reset.
+  localparam logic [3:0] CHECKING = 4'b0101;
+  logic [3:0]                  check_state;
   logic                        checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_state <= '0;
+    end else if (check_state == '0) begin
+      check_state <= CHECKING;
+    end
+  end
+
+  assign checking = check_state == CHECKING;
+
   logic [CYCLE_W-1:0]          since_start;
   logic                        hold_boundary;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      checking <= 1'b0;
       since_start <= '1;
     end else begin
-      checking <= 1'b1;
       if (ref_start) begin
         since_start <= CYCLE_W'(1);
       end else if (since_start != '1) begin

@@ -208,15 +208,21 @@ module pnc_set_ctrl
   assign clear_block = clear_busy;
 
   // ASSERTIONS
-  logic checking;
+  // Checking begins the cycle after reset. Its enable is a 4-bit code, so that a gate-level run that starts
+  // from all ones or from random register values does not check before its first reset.
+  localparam logic [3:0] CHECKING = 4'b0101;
+  logic [3:0]                  check_state;
+  logic                        checking;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      checking <= 1'b0;
-    end else begin
-      checking <= 1'b1;
+      check_state <= '0;
+    end else if (check_state == '0) begin
+      check_state <= CHECKING;
     end
   end
+
+  assign checking = check_state == CHECKING;
 
   assert property (@(posedge clk) disable iff (!checking)
     set_begin |-> (fill_state != FILL_FULL));
