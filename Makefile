@@ -59,7 +59,8 @@ $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),place,flow/place.t
 $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),cts,flow/cts.tcl flow/clock_offsets.tcl,$(BUILD)/$(level)/layout/place.odb)))
 $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),repair,flow/repair.tcl flow/hold_cells.tcl,$(BUILD)/$(level)/layout/cts.odb)))
 $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),groute,flow/groute.tcl flow/hold_cells.tcl,$(BUILD)/$(level)/layout/repair.odb)))
-$(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),route,flow/route.tcl,$(BUILD)/$(level)/layout/groute.odb)))
+$(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),route,flow/route.tcl flow/parasitics.tcl,$(BUILD)/$(level)/layout/groute.odb)))
+$(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),eco,flow/eco.tcl flow/parasitics.tcl flow/hold_cells.tcl,$(BUILD)/$(level)/layout/route.odb)))
 
 # Clock offsets and slack of the built tree at the fast corner
 $(BUILD)/%/reports/cts_offsets_fast.rpt: $(BUILD)/%/layout/cts.odb flow/offsets.tcl flow/clock_offsets.tcl
@@ -69,7 +70,7 @@ $(BUILD)/%/reports/cts_offsets_fast.rpt: $(BUILD)/%/layout/cts.odb flow/offsets.
 # Abstract and timing views of a routed level, one corner a session. The top is built on the partition's.
 view_files = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 define views
-$(BUILD)/$(1)/stamps/views.sum: flow/views.tcl $(FLOW) constraints/$(1).func.sdc $(BUILD)/$(1)/layout/route.odb FORCE
+$(BUILD)/$(1)/stamps/views.sum: flow/views.tcl $(FLOW) constraints/$(1).func.sdc $(BUILD)/$(1)/layout/eco.odb FORCE
 	$$(stamp)
 $(call view_files,$(1)) &: $(BUILD)/$(1)/stamps/views.sum
 	$$(call pnr,$(1),views_slow,flow/views.tcl,CORNER=slow)
@@ -82,7 +83,7 @@ $(PART)/views/pnc_part.gds: $(PART)/final/final.gds
 
 # GDS
 KLAYOUT ?= klayout
-$(BUILD)/%/final/final.gds: $(BUILD)/%/layout/route.odb flow/gds.py
+$(BUILD)/%/final/final.gds: $(BUILD)/%/layout/eco.odb flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd level=$* > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/gds.log; exit 1; }
 $(TOP)/final/final.gds: $(PART)/views/pnc_part.gds
 
@@ -118,7 +119,7 @@ $(BUILD)/%/pictures/floorplan.png: $(BUILD)/%/layout/floorplan.odb flow/picture.
 	LEVEL=$* STAGE=floorplan QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > /dev/null
 $(BUILD)/%/pictures/place.png: $(BUILD)/%/layout/place.odb flow/picture.tcl
 	LEVEL=$* STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > /dev/null
-$(BUILD)/%/pictures/route.png: $(BUILD)/%/layout/route.odb flow/picture.tcl
+$(BUILD)/%/pictures/route.png: $(BUILD)/%/layout/eco.odb flow/picture.tcl
 	LEVEL=$* STAGE=route QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > /dev/null
 pictures: $(PICTURES)
 

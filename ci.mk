@@ -12,11 +12,16 @@ model-check:
 route-check: route
 	python3 scripts/route_check.py $(BUILD) signoff/pending
 
-# The check must fail against an empty pending list while the partition misses setup
+# The check must fail on copies of the final reports with a setup miss and a router violation added
+BROKEN_ROUTE := $(BUILD)/checks/broken_route
 route-check-broken: route
-	@mkdir -p $(BUILD)/checks
-	: > $(BUILD)/checks/empty_pending
-	! python3 scripts/route_check.py $(BUILD) $(BUILD)/checks/empty_pending
+	@for level in pnc_part pnc_top; do \
+	  mkdir -p $(BROKEN_ROUTE)/$$level/reports; \
+	  sed 's/^worst slack max .*/worst slack max -0.250/' $(BUILD)/$$level/reports/eco_wns.rpt \
+	    > $(BROKEN_ROUTE)/$$level/reports/eco_wns.rpt; \
+	  { cat $(BUILD)/$$level/reports/eco_drc.rpt; echo "violation type: Short"; } > $(BROKEN_ROUTE)/$$level/reports/eco_drc.rpt; \
+	done
+	! python3 scripts/route_check.py $(BROKEN_ROUTE) signoff/pending
 
 # Whole sign-off of both levels, the partition first, then the project's own checks
 signoff-part: handoff

@@ -14,31 +14,15 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# FINAL DATABASE
-# Written ahead of extraction, which drops the router's patches
-set final build/$level/final
-file mkdir $final
-write_db $final/final.odb
-write_def $final/final.def
-write_verilog $final/final.v
-write_verilog -include_pwr_gnd -remove_cells $fill_masters $final/final_pg.v
+# ROUTED DATABASE
+# Written ahead of extraction, which drops the router's patches. The ECO stage starts from it and writes the
+# final database.
+write_db $out/layout/route.odb
+write_def $out/layout/route.def
 
 # PARASITICS
-# One nominal extraction. The corners' files differ only in their capacitance unit.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $final/$level.spef
-set source [open $final/$level.spef]
-set text [read $source]
-close $source
-foreach corner {slow typ fast} {
-  set file [open $final/${level}_$corner.spef w]
-  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $capacitance_scale $corner] PF"]
-  close $file
-}
-file delete $final/$level.spef
-foreach corner $corners {
-  read_spef -corner $corner $final/${level}_$corner.spef
-}
+source [file join [file dirname [info script]] parasitics.tcl]
+write_corner_spefs $out/route
 
 # REPORTS
 report_worst_slack -max -digits 3 > $reports/route_wns.rpt
@@ -50,4 +34,3 @@ report_checks -path_delay min -group_path_count $worst_paths -digits 3 >> $repor
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
 report_design_area > $reports/route_area.rpt
 
-file copy -force $final/final.odb $out/layout/route.odb

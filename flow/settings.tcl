@@ -110,3 +110,5 @@ set worst_paths 10
 # TIMING REPAIR
 set setup_margin 0.10                          ;# ns, for the step from estimates to extraction
 set hold_margin 0.05                           ;# ns, past the 50 ps uncertainty of the SDC
+set eco_setup_margin 0.05                      ;# ns, the ECO starts from extracted wires
+set eco_area_per_period 20                    ;# percent of area for 1% of period, the core has room

@@ -14,7 +14,7 @@ close $source
 close $copy
 set ::env(SDC_FUNC) $views/view.sdc
 
-set from route
+set from eco
 source [file join [file dirname [info script]] load.tcl]
 read_spef build/$level/final/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib

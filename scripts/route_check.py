@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold each routed level to zero router violations and non-negative slack, unless signoff/pending lists the miss."""
+"""Hold each level's final database to zero router violations and non-negative slack, unless signoff/pending lists the miss."""
 import re
 import sys
 from pathlib import Path
@@ -25,13 +25,13 @@ def main():
     failures = []
     for level in ("pnc_part", "pnc_top"):
         reports = build / level / "reports"
-        wns_text = (reports / "route_wns.rpt").read_text()
+        wns_text = (reports / "eco_wns.rpt").read_text()
         setup = re.search(r"worst slack max (\S+)", wns_text)
         hold = re.search(r"worst slack min (\S+)", wns_text)
         if not setup or not hold:
-            failures.append(f"{level}: route_wns.rpt has no worst slack lines")
+            failures.append(f"{level}: eco_wns.rpt has no worst slack lines")
             continue
-        violations = (reports / "route_drc.rpt").read_text().count("violation type")
+        violations = (reports / "eco_drc.rpt").read_text().count("violation type")
         figures = {"setup": float(setup.group(1)), "hold": float(hold.group(1))}
         print(f"{level}: setup {figures['setup']:+.3f} ns, hold {figures['hold']:+.3f} ns, router violations {violations}")
         for kind, value in figures.items():
