@@ -28,6 +28,12 @@ set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 4.8 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
+# The top captures dem_ in registers that its tree balances to the partition's
+# flops at the slow corner, and at the fast corner they are clocked up to
+# 0.35 ns after them. These outputs hold for 0.5 ns past the mean arrival, so
+# that their hold delay stands beside the output registers in the partition.
+set_output_delay {*}$outside -min -0.5 [get_ports {dem_*}]
+
 # REFERENCE BROADCAST
 # Each value of tap k stands on these ports for the four cycles from
 # ref_start + 4k and is captured only in the last of them, so setup gets four

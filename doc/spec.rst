@@ -220,7 +220,8 @@ it on the routed database at both corners.
    * - skew apart from scheduled pins
      - 0.6 ns in a partition, 0.8 ns across the block
    * - partition inputs and outputs
-     - registered at the pin; 60% of the period as input and output delay
+     - registered at the pin; 60% of the period as input and output delay;
+       dem_ outputs also hold 0.5 ns past the mean clock arrival
    * - ref_ broadcast
      - one source to 16 lanes up to 3 mm away; ref_x, ref_gx, ref_tap,
        ref_hop and ref_update_en held 4 cycles and taken in the last, with a
@@ -237,6 +238,14 @@ it on the routed database at both corners.
      - 9 ns in and out on pclk
    * - hold buffers
      - under 2% of standard-cell area
+
+The top's capture registers for dem_ are balanced to the partition's flops at
+the slow corner. At the fast corner the top's deeper tree clocks them up to
+0.35 ns later, which left 230 hold misses at the top and 2.3% of its cell area
+in delay cells (run r04). The dem_ outputs therefore hold 0.5 ns past the
+mean arrival, so that the delay stands beside the partition's output
+registers. The partition's hold cells then come to 0.9% of its cell area and
+the top's to 0.1% (run r06).
 
 The multicycle and the error loop are proved by concurrent assertions in the
 RTL, because the testbench sees only the ports and is also run on netlists.

@@ -24,6 +24,12 @@ output_ns = [0.0, 4.8]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The dem_ outputs also hold for 0.5 ns, for the top's capture registers
+[[timing.port]]
+name = "dem_*"
+modes = ["func"]
+output_ns = [-0.5, 4.8]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -39,6 +45,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # top's report RAMs.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The partition counts taps and sets from ref_start with its own slot counter.
+# These two ports feed only the assertions that compare that count with the
+# top's broadcast, so synthesis leaves them unread.
+[[allow]]
+what = "unread_input"
+names = ["ref_tap", "smp_set_done"]
+reason = "read only by the assertions in pnc_part_in and pnc_tap_seq that check the partition's own tap and set count against the broadcast"
 
 [[inserted]]
 hold = { scan_en = 0 }
