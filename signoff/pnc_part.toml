@@ -54,6 +54,14 @@ what = "unread_input"
 names = ["ref_tap", "smp_set_done"]
 reason = "read only by the assertions in pnc_part_in and pnc_tap_seq that check the partition's own tap and set count against the broadcast"
 
+# The partition's clock and reset come through the top's clock mux and reset
+# synchronizer, which scan_mode already sets, so the partition has no test
+# logic of its own behind the port.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "clk and rst_n arrive already switched for test by the top's pnc_clk_mux and pnc_rst_sync, so nothing in the partition reads scan_mode"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
