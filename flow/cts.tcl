@@ -22,7 +22,10 @@ foreach iterm $ram_clocks {
 }
 
 # REGISTER TREE
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster -max_skew $clock_skew
+# The root muxes are never copied. In shift mode scan_clk reaches each copy through buffers of its own, and the
+# copies of the clk_afe mux left up to 1.3 ns of skew along the clk_afe scan chains.
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster -max_skew $clock_skew \
+  -no_gate_clones
 set_propagated_clock [all_clocks]
 
 # Place of the root: its port, or the cell that drives it
@@ -64,7 +67,7 @@ set tap [clock_buffer clk_ram_tap $ram_trunk_cell $root $root_at]
 foreach iterm $ram_clocks {
   $iterm connect $tap
 }
-clock_tree_synthesis -clk_nets [list [$tap getName]] -buf_list $clock_buffers -max_skew $clock_skew
+clock_tree_synthesis -clk_nets [list [$tap getName]] -buf_list $clock_buffers -max_skew $clock_skew -no_gate_clones
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -123,6 +126,65 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   set stage_delay [expr {max(0.05, abs([mean_offset] - $offset) / $moved)}]
+}
+
+# SCAN CLOCK BALANCE
+# In shift mode scan_clk reaches each domain's tree through that domain's root mux, and the clk_dsp tree is about
+# 3 ns deeper than the clk_afe and pclk trees. The functional paths between the domains and the scan ports are
+# then timed against one clock with that skew. A line of buffers ahead of the scan input of each shallower mux
+# brings the domain's mean register arrival in shift mode to that of clk_dsp.
+if {$level eq "pnc_top"} {
+  create_clock -name scan_probe -period 20.0 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+  set muxes [dict create clk_dsp u_clk_rst.u_dsp_mux.u_cell clk_afe u_clk_rst.u_afe_mux.u_cell pclk u_clk_rst.u_apb_mux.u_cell]
+
+  # Arrival at the registers in shift mode: scan_clk at the mux, then the mux and the domain's own tree
+  proc shift_arrival {clock mux} {
+    set pins [lmap pin [all_registers -clock $clock -clock_pins] {
+      expr {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}
+    }]
+    set tree [expr {[mean [lmap pin $pins { clock_arrival $pin }]] - [clock_arrival [get_pins $mux/A0]]}]
+    expr {[clock_arrival [get_pins $mux/A1]] + $tree}
+  }
+
+  set scan_stages [dict create]
+  for {set round 0} {$round < 3} {incr round} {
+    set arrivals [dict map {clock mux} $muxes { shift_arrival $clock $mux }]
+    set target [dict get $arrivals clk_dsp]
+    set changed 0
+    foreach clock {clk_afe pclk} {
+      set mux [$block findInst [dict get $muxes $clock]]
+      set change [expr {round(($target - [dict get $arrivals $clock]) / $stage_delay)}]
+      puts [format "shift arrival %s %.3f ns against %.3f ns, %+d stages" $clock [dict get $arrivals $clock] $target $change]
+      for {} {$change > 0} {incr change -1} {
+        set input [[$mux findITerm A1] getNet]
+        dict incr scan_stages $clock
+        set name clk_scan_[string map {clk_ ""} $clock]_[dict get $scan_stages $clock]
+        set output [clock_buffer $name $offset_cell $input [$mux getLocation]]
+        [$mux findITerm A1] disconnect
+        [$mux findITerm A1] connect $output
+        [$block findInst $name] setDoNotTouch 1
+        set changed 1
+      }
+      for {} {$change < 0 && [dict exists $scan_stages $clock] && [dict get $scan_stages $clock] > 0} {incr change} {
+        set name clk_scan_[string map {clk_ ""} $clock]_[dict get $scan_stages $clock]
+        set stage [$block findInst $name]
+        $stage setDoNotTouch 0
+        set input [[$stage findITerm A] getNet]
+        set output [[$stage findITerm X] getNet]
+        [$mux findITerm A1] disconnect
+        [$mux findITerm A1] connect $input
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+        dict incr scan_stages $clock -1
+        set changed 1
+      }
+    }
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  delete_clock [get_clocks scan_probe]
 }
 
 # Port budgets now count from the mean arrival of the built tree
