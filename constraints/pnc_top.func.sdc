@@ -98,17 +98,20 @@ set_false_path -hold -from $dsp_to_apb -to [get_clocks pclk]
 # SCAN PORTS
 # Each chain input feeds the first flop of its own chain, so it is timed on
 # that chain's functional clock: chains 0 to 15 and 18 to 20 on clk_dsp,
-# chain 16 on clk_afe and chain 17 on pclk.
+# chain 16 on clk_afe and chain 17 on pclk. In shift mode the first flop can
+# be clocked up to 0.1 ns after the mean arrival of scan_clk over the whole
+# block, so the inputs hold 0.2 ns past their clock's mean arrival here,
+# where the flow repairs hold.
 set scan_dsp_inputs {}
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 18 19 20} {
   lappend scan_dsp_inputs [get_ports "scan_in\[$chain\]"]
 }
 set_input_delay {*}$dsp_outside -max 3.6 $scan_dsp_inputs
-set_input_delay {*}$dsp_outside -min 0.0 $scan_dsp_inputs
+set_input_delay {*}$dsp_outside -min -0.2 $scan_dsp_inputs
 set_input_delay -clock clk_afe -max 14.0 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_afe -min 0.0 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_afe -min -0.2 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb_outside -max 9.0 [get_ports {scan_in[17]}]
-set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[17]}]
+set_input_delay {*}$apb_outside -min -0.2 [get_ports {scan_in[17]}]
 
 # SCAN OUTPUTS
 # A chain's last flop drives its scan output in functional mode too, though
