@@ -23,14 +23,14 @@ step() {
 # FUNCTION
 # The two levels' mutant runs are the longest steps, so they run side by side.
 function_part() {
-  step function_part signoff run signoff/pnc_part.toml --only lock,design,bench,mutants -j 4 --out "$out/function_part"
+  step function_part signoff run signoff/pnc_part.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function_part"
 }
 
 functional() {
   step model make model-check
   function_part >"$out/function_part.txt" 2>&1 &
   local part_pid=$!
-  step function_top signoff run signoff/pnc_top.toml --only lock,design,bench,mutants -j 4 --out "$out/function_top"
+  step function_top signoff run signoff/pnc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function_top"
   wait $part_pid
   cat "$out/function_part.txt"
 }
