@@ -50,5 +50,8 @@ if empty:
     print("cells without layout: " + " ".join(sorted(empty)[:20]))
     sys.exit(1)
 
-layout.write(os.path.join(folder, "final.gds"))
+# No time stamps, so that the same database always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.path.join(folder, "final.gds"), save)
 print("wrote %s, %d cells" % (os.path.join(folder, "final.gds"), layout.cells()))
