@@ -1,6 +1,6 @@
 // Shift check of every scan chain of the partition netlist.
 module pnc_part_scan_tb;
-  localparam int LENGTHS [4] = '{917, 917, 917, 918};  // flops in each chain, as stitched
+  int lengths [4];  // flops in each chain, as stitched, from +lengthN=
   localparam int CYCLES = 2000;
   logic clk = 0;
   logic [3:0] scan_in = 0;
@@ -13,13 +13,19 @@ module pnc_part_scan_tb;
     .ref_gx('0), .ref_hop('0), .ref_tap('0), .ref_x('0), .smp_data('0), .smp_line('0),
     .dem_valid(), .dem_i(), .dem_line(), .dem_q());
   initial begin
+    foreach (lengths[c]) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", c), lengths[c])) begin
+        $display("BENCH FAIL: no length given for chain %0d", c);
+        $finish;
+      end
+    end
     foreach (pattern[t]) pattern[t] = 4'($urandom);
     for (int t = 0; t < CYCLES; t++) begin
       scan_in = pattern[t];
       #10 clk = 1;
       #10 clk = 0;
       for (int c = 0; c < 4; c++) begin
-        if (t >= LENGTHS[c] && scan_out[c] !== pattern[t - LENGTHS[c] + 1][c]) errors++;
+        if (t >= lengths[c] && scan_out[c] !== pattern[t - lengths[c] + 1][c]) errors++;
       end
     end
     if (errors == 0) begin

@@ -1,8 +1,7 @@
 // Shift check of every scan chain of the block, top and partition netlists together.
 module pnc_top_scan_tb;
   localparam int CHAINS = 21;
-  localparam int LENGTHS [CHAINS] = '{917, 917, 917, 918, 917, 917, 917, 918, 917, 917, 917, 918,
-                                      917, 917, 917, 918, 831, 362, 1217, 1218, 1218};  // flops in each chain, as stitched
+  int lengths [CHAINS];  // flops in each chain, as stitched, from +lengthN=
   localparam int CYCLES = 2000;
   logic scan_clk = 0;
   logic [CHAINS-1:0] scan_in = 0;
@@ -15,6 +14,12 @@ module pnc_top_scan_tb;
     .scan_en(1'b1), .scan_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out));
 
   initial begin
+    foreach (lengths[c]) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", c), lengths[c])) begin
+        $display("BENCH FAIL: no length given for chain %0d", c);
+        $finish;
+      end
+    end
     foreach (pattern[t]) pattern[t] = CHAINS'({$urandom, $urandom});
     foreach (errors[c]) errors[c] = 0;
     for (int t = 0; t < CYCLES; t++) begin
@@ -22,7 +27,7 @@ module pnc_top_scan_tb;
       #10 scan_clk = 1;
       #10 scan_clk = 0;
       for (int c = 0; c < CHAINS; c++) begin
-        if (t >= LENGTHS[c] && scan_out[c] !== pattern[t - LENGTHS[c] + 1][c]) errors[c]++;
+        if (t >= lengths[c] && scan_out[c] !== pattern[t - lengths[c] + 1][c]) errors[c]++;
       end
     end
     if (errors.sum() == 0) begin
