@@ -48,12 +48,19 @@ SCAN_DIR ?= $(BUILD)/checks/scan
 
 .PHONY: check-scan check-scan-broken
 
-# Name, netlists and bench top
+# Chain lengths as stitched, from the flow's scan reports, as plusargs; partition k's chain j is block chain 4k + j
+SCAN_REPORT_PART := $(BUILD)/pnc_part/reports/scan_chains.rpt
+SCAN_REPORT_TOP := $(BUILD)/pnc_top/reports/scan_chains.rpt
+SCAN_LENGTHS_PART := awk '{print "+length" $$2 "=" $$4}' $(SCAN_REPORT_PART)
+SCAN_LENGTHS_BLOCK := awk 'NR == FNR {for (k = 0; k < 4; k++) print "+length" (4 * k + $$2) "=" $$4; next} \
+  {print "+length" $$2 "=" $$4}' $(SCAN_REPORT_PART) $(SCAN_REPORT_TOP)
+
+# Name, netlists, bench top and the command that gives the chain lengths
 define scan_run
 	@mkdir -p $(SCAN_DIR)
 	printf '%s\n' $(XPROP_MODELS) $(2) tests/scan/$(3).sv > $(SCAN_DIR)/$(1).f
 	poppy sim -f $(SCAN_DIR)/$(1).f -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 1 --build-threads 4 \
-	  --cache $(SCAN_DIR)/cache --top $(3) --seed 1 > $(SCAN_DIR)/$(1).log 2>&1; \
+	  --cache $(SCAN_DIR)/cache --top $(3) --seed 1 $$($(4)) > $(SCAN_DIR)/$(1).log 2>&1; \
 	status=$$?; \
 	{ echo "netlists $(2)"; grep -v '^poppy: warning\|names an instance and a net' $(SCAN_DIR)/$(1).log; } > $(SCAN_DIR)/$(1).rpt; \
 	if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(SCAN_DIR)/$(1).log && ! grep -q "BENCH FAIL" $(SCAN_DIR)/$(1).log; then \
@@ -64,8 +71,8 @@ define scan_run
 endef
 
 check-scan:
-	$(call scan_run,part,$(SCAN_PART),pnc_part_scan_tb)
-	$(call scan_run,block,$(SCAN_PART) $(SCAN_TOP),pnc_top_scan_tb)
+	$(call scan_run,part,$(SCAN_PART),pnc_part_scan_tb,$(SCAN_LENGTHS_PART))
+	$(call scan_run,block,$(SCAN_PART) $(SCAN_TOP),pnc_top_scan_tb,$(SCAN_LENGTHS_BLOCK))
 	@cat $(SCAN_DIR)/part.rpt $(SCAN_DIR)/block.rpt > $(BUILD)/checks/scan_shift.rpt
 	@if grep -q "_tb FAIL" $(BUILD)/checks/scan_shift.rpt || [ $$(grep -c "_tb pass" $(BUILD)/checks/scan_shift.rpt) -ne 2 ]; then \
 	  echo "CHECK FAIL: $$(grep -m1 -E 'BENCH FAIL|_tb FAIL' $(BUILD)/checks/scan_shift.rpt)" >> $(BUILD)/checks/scan_shift.rpt; \
@@ -79,7 +86,7 @@ check-scan:
 check-scan-broken:
 	@mkdir -p $(SCAN_DIR)
 	sed -E '0,/\.SCD\([^)]*\)/s//.SCD(1'"'"'b0)/' $(SCAN_PART) > $(SCAN_DIR)/broken.v
-	$(call scan_run,broken,$(SCAN_DIR)/broken.v $(SCAN_TOP),pnc_top_scan_tb)
+	$(call scan_run,broken,$(SCAN_DIR)/broken.v $(SCAN_TOP),pnc_top_scan_tb,$(SCAN_LENGTHS_BLOCK))
 	grep -E "^chain|_tb FAIL" $(SCAN_DIR)/broken.rpt
 
 # EQUIVALENCE OF EACH LEVEL
