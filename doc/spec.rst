@@ -314,6 +314,38 @@ placement and carries routes and the clock trunk. Top utilization is counted
 over those regions. The outlines are derived again from the frozen cell area
 at RTL freeze.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 8940aad. The outlines below follow from the
+standard-cell area of that RTL as placed (scan flops, placement repair and
+port buffers included, no clock tree or hold cells), from the floorplan check
+of run r06: 414,155 um2 in the partition and 495,954 um2 in the top. Core
+margins are 3.78 um at the south and north edges and 0.96 um at the east and
+west edges.
+
+- Partition: the core less the four tap RAMs and their halos
+  (647,890 um2) must hold the cells at 62%, so
+  (W - 1.92)(2W - 7.56) - 647,890 = 414,155 / 0.62 gives W = 814.0 um. The
+  width is rounded to 813.6 um, a multiple of 2.4 um, so that it stays on the
+  0.48 um site grid and the strap pitch, (W + 40) / 20, stays on the 0.01 um
+  grid. The partition is 813.6 x 1,627.2 um (1.324 mm2) at 62.1%.
+- Top: with the partitions fixed, the column width c sets the block. The top's
+  free area is the core less the partition band (partitions, halos and
+  channels) and the report RAMs with their halos (120,294 um2). It must hold
+  the top's cells at 64% (774,928 um2), which gives c = 206.7 um, rounded to
+  206.4 um, and a strip of 60 + c / 2 = 163.2 um, still above the 119 um
+  report RAMs.
+- Block: c + 4 x 813.6 + 3 x 40 = 3,580.8 um wide and 1,627.2 + 163.2 =
+  1,790.4 um high, 2:1, 6.411 mm2, under the 7 mm2 ceiling. The top is then at
+  64.1%.
+
+The layout in this release keeps the first outline (820 x 1,640 um
+partitions, c = 210 um, a 3,610 x 1,805 um block of 6.516 mm2), which the
+floorplan check finds at 60.2% and 62.5%, within its 3-point tolerance. The
+derived outline is 0.8% smaller in each direction and has not been placed and
+routed yet.
+
 Power grid
 ----------
 

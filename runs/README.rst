@@ -101,6 +101,46 @@ counts need a routed database and are empty until a level routes.
      - 0
      - 0
      - 
+   * - r06 partition closure
+     - 17cb8e1
+     - pnc_part
+     - routed, ECO, GDS; whole sign-off PASS at 7699909
+     - +0.072 (sign-off +0.029)
+     - 0
+     - +0.091 (sign-off +0.082)
+     - 0 after rerouting
+     - 0
+     - 441,084
+   * - r06 partition closure
+     - 17cb8e1
+     - pnc_top
+     - routed, ECO, GDS
+     - +0.802
+     - 0
+     - +0.098
+     - 0 after rerouting
+     - 0
+     - 502,021
+   * - r07 shift clocks
+     - 3064017
+     - pnc_part
+     - routed, ECO, GDS (unchanged)
+     - +0.072
+     - 0
+     - +0.091
+     - 0 after rerouting
+     - 0
+     - 441,084
+   * - r07 shift clocks
+     - 3064017
+     - pnc_top
+     - routed, ECO, GDS
+     - +0.829
+     - 0
+     - +0.100
+     - 0 after rerouting
+     - 0
+     - 502,589
 
 The bench's mutant and coverage figures are in r05.
 
