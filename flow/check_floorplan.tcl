@@ -197,13 +197,14 @@ if {$level eq "pnc_part"} {
   set rules [list {*} north 0 $spine]
 } else {
   set column [expr {round($top_column * $dbu)}]
+  set west_end [expr {round(($top_column + $channel) * $dbu)}]
   set rams [of_master $report_ram]
   set low [tcl::mathfunc::min {*}[lmap ram $rams { [$ram getBBox] xMin }]]
   set high [tcl::mathfunc::max {*}[lmap ram $rams { [$ram getBBox] xMax }]]
   set rules [list \
     {clk_afe rst_afe_n afe_*} south 0 $column \
     {rpt_*} north $low $high \
-    {*} north 0 $column]
+    {*} north 0 $west_end]
 }
 set misplaced {}
 set pins 0

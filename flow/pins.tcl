@@ -24,11 +24,12 @@ if {$level eq "pnc_part"} {
 } else {
 
   # TOP PINS
-  # Registers, strobes, clocks and scan over the column, the front end under it, reports over their RAMs
+  # Registers, strobes, clocks and scan over the column and the first channel, the front end under the column,
+  # reports over their RAMs. The column alone left two of the north pins without a slot at 206.4 um.
   set interfaces {{clk_dsp pclk scan_clk rst_dsp_n presetn} {apb_*} {disp_*} {scan_en scan_mode scan_in* scan_out*} {clk_afe rst_afe_n} {afe_*} {rpt_*}}
   set column [um_text [um $top_column]]
   set_io_pin_constraint -pin_names [port_names {clk_dsp pclk scan_clk rst_dsp_n presetn apb_* disp_* scan_*}] \
-    -region top:0-$column
+    -region top:0-[um_text [um [expr {$top_column + $channel}]]]
   set_io_pin_constraint -pin_names [port_names {clk_afe rst_afe_n afe_*}] -region bottom:0-$column
   set rams [instances_by_index $block $report_ram]
   set low [tcl::mathfunc::min {*}[lmap ram $rams { [$ram getBBox] xMin }]]
