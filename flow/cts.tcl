@@ -137,6 +137,7 @@ if {$level eq "pnc_top"} {
   create_clock -name scan_probe -period 20.0 [get_ports scan_clk]
   set_propagated_clock [get_clocks scan_probe]
   set muxes [dict create clk_dsp u_clk_rst.u_dsp_mux.u_cell clk_afe u_clk_rst.u_afe_mux.u_cell pclk u_clk_rst.u_apb_mux.u_cell]
+  set muxes_by_name [dict create {*}[concat {*}[lmap name [dict values $muxes] { list $name 1 }]]]
 
   # Arrival at the registers in shift mode: scan_clk at the mux, then the mux and the domain's own tree
   proc shift_arrival {clock mux} {
@@ -185,6 +186,25 @@ if {$level eq "pnc_top"} {
     estimate_parasitics -placement
   }
   delete_clock [get_clocks scan_probe]
+
+  # Later repair would buffer these nets again as data, which took 1.9 ns out of the clk_afe side after the
+  # balance. The cells and nets from the scan_clk port up to the three muxes keep what they have now.
+  set todo [list [[$block findBTerm scan_clk] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $muxes_by_name [$inst getName]]} continue
+      $inst setDoNotTouch 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
 }
 
 # Port budgets now count from the mean arrival of the built tree
