@@ -34,19 +34,25 @@ set_input_delay -clock clk_afe -min 2.0 $afe_inputs
 # REPORT STREAM
 set dsp_outside [at_mean_arrival clk_dsp]
 set_input_delay {*}$dsp_outside -max 3.6 [get_ports rpt_ready]
-set_input_delay {*}$dsp_outside -min 0.0 [get_ports rpt_ready]
+# In shift mode rpt_ready meets registers clocked up to 0.1 ns after the mean
+# arrival of scan_clk, so it holds 0.2 ns past the mean here, where the flow
+# repairs hold.
+set_input_delay {*}$dsp_outside -min -0.2 [get_ports rpt_ready]
 set rpt_outputs [get_ports {rpt_data[*] rpt_valid rpt_last}]
 set_output_delay {*}$dsp_outside -max 3.6 $rpt_outputs
 set_output_delay {*}$dsp_outside -min 0.0 $rpt_outputs
 
 # APB
+# In shift mode the pclk registers are clocked up to 0.35 ns away from the
+# mean arrival of scan_clk, so the inputs hold 0.4 ns and the outputs 0.3 ns
+# past pclk's mean arrival here, where the flow repairs hold.
 set apb_outside [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set_input_delay {*}$apb_outside -max 9.0 $apb_inputs
-set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
+set_input_delay {*}$apb_outside -min -0.4 $apb_inputs
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -max 9.0 $apb_outputs
-set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+set_output_delay {*}$apb_outside -min -0.3 $apb_outputs
 
 # REFERENCE BROADCAST
 # ref_x, ref_gx, ref_tap, ref_hop and ref_update_en run from their broadcast

@@ -42,13 +42,12 @@ set_false_path -hold -from $asynchronous
 # scan_en holds the scan enable of every flop at 1, and a scan flop then
 # loads SCD and ignores D (sg13g2_sdfrbpq: next state SCE ? SCD : D). The
 # paths that end at D carry nothing in this mode. Where they cross between
-# the three domains, and where rpt_ready enters, the domains' trees start from
-# scan_clk through different muxes, so their hold is not checked. Setup stays
-# timed, and every path into SCD keeps its hold check.
+# the three domains, the domains' trees start from scan_clk through different
+# muxes, so their hold is not checked. Setup stays timed, and every path into
+# SCD keeps its hold check.
 set data_pins [get_pins -hierarchical -filter "lib_pin_name == D"]
 set afe_to_dsp [get_cells {u_afe_rx.*wr_gray* u_afe_rx.*entry* u_afe_rx.ack* u_afe_rx.closed*}]
 set dsp_to_afe [get_cells {u_afe_rx.*rd_gray* u_afe_rx.flush_req*}]
 set apb_to_dsp [get_cells {u_apb_regs.u_*_handshake.req* u_apb_regs.snapshot* u_apb_regs.acc_op* u_apb_regs.acc_cmd* u_clk_rst.u_apb_rst.held_n*}]
 set dsp_to_apb [get_cells {u_apb_regs.u_*_handshake.ack* u_apb_regs.resp_data* u_apb_regs.resp_error* u_clk_rst.u_dsp_rst.held_n*}]
 set_false_path -hold -from [concat $afe_to_dsp $dsp_to_afe $apb_to_dsp $dsp_to_apb] -to $data_pins
-set_false_path -hold -from [get_ports rpt_ready] -to $data_pins
