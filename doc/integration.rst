@@ -1,7 +1,7 @@
 Vilnius-PNC integration notes
 =============================
 
-The block is delivered as one hard macro, ``pnc_top``, of 3,580.8 x 1,790.4 um
+The block is delivered as one hard macro, ``pnc_top``, of 3,610 x 1,805 um
 with the four partitions inside it. Its ports and registers are specified in
 the interface note (Vilnius-PNC interface). These notes cover what chip
 integration needs beyond that.
@@ -30,8 +30,8 @@ Placement and pins
 Power
 -----
 
-The supplies VDD and VSS are the TopMetal1 straps, 42.68 um apart, running the
-full height of the block, so the partition pitch of 853.6 um is 20 strap
+The supplies VDD and VSS are the TopMetal1 straps, 43 um apart, running the
+full height of the block, so the partition pitch of 860 um is 20 strap
 pitches. The chip feeds them from TopMetal2 straps crossing them. The block's
 static IR figures assume TopMetal2 straps every 100 um, and the drop along
 TopMetal1 between those crossings is part of the block's 3% (2% in a

@@ -63,9 +63,12 @@ if {[info exists free_scan_enable]} {
 }
 set_dont_use $dont_use
 
-# Every port keeps a buffer of its own. Left to itself, repair at the top took out the buffers of 41 front-end
-# inputs and drove the FIFO words' logic straight from the pins.
-set_opt_config -keep_port_buffers 1
+# Every port of the top keeps a buffer of its own. Left to itself, repair there took out the buffers of 41
+# front-end inputs and drove the FIFO words' logic straight from the pins. The partition's repair keeps its port
+# buffers unasked, and the setting cost it 0.26 ns of setup.
+if {$level eq "pnc_top"} {
+  set_opt_config -keep_port_buffers 1
+}
 
 # WIRES
 set ::env(MIN_ROUTING_LAYER) $signal_layer_low
