@@ -141,6 +141,46 @@ counts need a routed database and are empty until a level routes.
      - 0 after rerouting
      - 0
      - 502,589
+   * - r08 derived outline
+     - c5b7ace
+     - pnc_part
+     - routed, ECO, GDS; sign-off setup -0.089
+     - +0.085
+     - 0
+     - +0.071
+     - 0 after rerouting
+     - 0
+     - 440,513
+   * - r08 derived outline
+     - c5b7ace
+     - pnc_top
+     - routed, ECO, GDS
+     - +0.379
+     - 0
+     - +0.085
+     - 0 after rerouting
+     - 0
+     - 507,112
+   * - r08 top sign-off
+     - 7d72896
+     - pnc_part
+     - routed, ECO, GDS; whole sign-off PASS
+     - +0.072 (sign-off +0.029)
+     - 0
+     - +0.091 (sign-off +0.082)
+     - 0 after rerouting
+     - 0
+     - 441,084
+   * - r08 top sign-off
+     - 7d72896
+     - pnc_top
+     - routed, ECO, GDS; whole sign-off run
+     - +0.034
+     - 0
+     - +0.077
+     - 0 after rerouting
+     - 0
+     - 507,715
 
 The bench's mutant and coverage figures are in r05.
 
