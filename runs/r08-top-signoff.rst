@@ -105,3 +105,21 @@ asked, so the setting applies to the top alone. The partition is then the
 same database, bit for bit, as the one that passed (GDS sha256 2c327c76).
 The top closes at +0.034 ns setup and +0.077 ns hold, with hold cells at
 1.39% of its cell area.
+
+Second whole run of the top
+---------------------------
+
+On commit 7d72896, after the partition's passing run on the same partition
+GDS, in 37 minutes::
+
+    SIGNOFF FAIL pnc_top (not signed off): 27 passed; failed: clocks, electrical; open: gatesim
+    fail port_skew/shift/slow_1p08V_125C/scan_clk: 0.65627 ns (at most 0.6)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst input5299/X 328.1 fF (at most 300)
+    figures: setup_slack_ns=0.085159 hold_slack_ns=0.030397 cell_area_um2=5.0771e+05 power_mw=247.7
+
+Slack, DRC, LVS, structure, rtl (with pnc_pos under [[retimed]]), constrained
+and every other check passed. The gate-level bench failed 18 of 48 runs on
+each netlist, from two of the three random starts, as in the first run.
+Port skew fell from 1.301 to 0.656 ns; input5299 is the scan clock's input
+buffer, held fixed with the balance. Its check lines are in
+``runs/signoff/pnc_top.txt`` and its figures in ``runs/signoff.csv``.
