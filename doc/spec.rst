@@ -302,6 +302,12 @@ clock root at the northwest corner, the broadcast drivers, the interface
 registers of each partition over its pins, and the position unit with the two
 report RAMs (416.64 x 118.78 um) under the report ports.
 
+The plan's cell estimates (about 28,000 a partition and 16,000 in the top)
+are replaced by the first synthesis at LANES = 4 (run r01): about 18,600 cells
+a partition and 22,300 in the top, which are the planned sizes. The cell
+ceiling of each level is twice its planned size (37,000 and 45,000), because
+synthesis settings alone move the count by about half.
+
 The top's area does not follow from its logic alone. 16,000 cells at the
 partitions' mean of 16.4 um2 take about 263,000 um2, or 411,000 um2 of core at
 64%. The strip and column of a 2:1 block give 216,600 + 3,550 c - c^2 / 2 um2,

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 56000
+cells = 37000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -31,6 +31,10 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1324000
 
 [limits]
 ir_drop_pct = 2.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+cells = 45000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -93,7 +93,7 @@ max = 128
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6412000
 
 [limits]
 ir_drop_pct = 1.0
