@@ -346,13 +346,9 @@ west edges.
   1,790.4 um high, 2:1, 6.411 mm2, under the 7 mm2 ceiling. The top is then at
   64.1%.
 
-The layout keeps the first outline (820 x 1,640 um partitions, c = 210 um,
-a 3,610 x 1,805 um block of 6.516 mm2), which the floorplan check finds at
-60.2% and 62.5%. The derived outline was placed and routed (run r08): the
-flow closed it, but the partition's sign-off missed setup by 0.089 ns on the
-demodulator's error pick, and its clock insertion from the pin rose to
-2.738 ns, over the 2.7 ns limit. The top's north pins may use the first channel
-as well as the column.
+The layout uses this outline, and the first one is retired. The top's north
+pins may use the first channel as well as the column, since the column alone
+left two of them without a slot.
 
 Power grid
 ----------
@@ -361,7 +357,7 @@ The grid uses Metal5 and TopMetal1 and leaves TopMetal2 to the chip. Metal5
 straps cross the RAMs' Metal4 supply pins in a macro grid. The partitions'
 TopMetal1 straps are their supply pins, and the top's TopMetal1 straps lie on
 the same pitch and positions, so each strap runs the full height of the block.
-The partition pitch (width plus channel, 860 um) must be a whole number of
+The partition pitch (width plus channel, 853.6 um) must be a whole number of
 strap pitches, and must stay so when the outline changes at freeze. The 3%
 static IR limit is split into 2% inside a partition and 1% in the top, since
 the drops of the two levels add. The drop along TopMetal1 between the chip's

@@ -31,8 +31,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}  ;# decap cells break M1.b
 
 # FLOORPLAN, PARTITION
-set part_width 820.0
-set part_height 1640.0
+set part_width 813.6
+set part_height 1627.2
 set part_core_margin {3.78 3.78 0.96 0.96}    ;# bottom top left right
 set part_bands 4                               ;# one lane and its tap RAM a band, north to south
 set part_util_target 62.0
@@ -40,7 +40,7 @@ set util_tolerance 3.0                         ;# percentage points, placed desi
 set ratio_tolerance 0.02
 
 # FLOORPLAN, TOP
-set top_column 210.0                           ;# west column, sets the strip height
+set top_column 206.4                           ;# west column, sets the strip height
 set top_strip [expr {60.0 + $top_column / 2}]
 set top_core_margin {3.78 3.78 0.96 0.96}
 set top_util_target 64.0
