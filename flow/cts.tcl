@@ -62,12 +62,36 @@ foreach iterm [$root getITerms] {
 }
 
 # RAM BRANCH
-# A tap at the root gets a tree of its own, balanced over the RAMs alone
+# A tap at the root feeds the RAM clock pins alone
 set tap [clock_buffer clk_ram_tap $ram_trunk_cell $root $root_at]
-foreach iterm $ram_clocks {
-  $iterm connect $tap
+if {$level eq "pnc_part"} {
+
+  # The tap drives one buffer at the middle of the spine, and that buffer one drop beside each band's RAM, level
+  # with its clock pins. The tree builder's own branch ran six levels deep through the middle of the RAMs and
+  # reached them at 1.19 ns, which the register line then had to match, and the insertion from the pin grew past
+  # its 2.7 ns limit.
+  set rams [dict create]
+  foreach iterm $ram_clocks {
+    dict lappend rams [[$iterm getInst] getName] $iterm
+  }
+  set spine_x [lindex $root_at 0]
+  set pin_y [mean [lmap iterm $ram_clocks { [$iterm getBBox] yMax }]]
+  set trunk [clock_buffer clk_ram_trunk $ram_middle_cell $tap [list $spine_x [expr {round($pin_y)}]]]
+  set index 0
+  dict for {name iterms} $rams {
+    set drop_y [expr {[[[lindex $iterms 0] getBBox] yMax] + round($ram_drop_above * $dbu)}]
+    set drop [clock_buffer clk_ram_drop_$index $ram_drop_cell $trunk [list $spine_x $drop_y]]
+    foreach iterm $iterms {
+      $iterm connect $drop
+    }
+    incr index
+  }
+} else {
+  foreach iterm $ram_clocks {
+    $iterm connect $tap
+  }
+  clock_tree_synthesis -clk_nets [list [$tap getName]] -buf_list $clock_buffers -max_skew $clock_skew -no_gate_clones
 }
-clock_tree_synthesis -clk_nets [list [$tap getName]] -buf_list $clock_buffers -max_skew $clock_skew -no_gate_clones
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -132,17 +156,42 @@ for {set round 0} {$round < 4} {incr round} {
 # In shift mode scan_clk reaches each domain's tree through that domain's root mux, and the clk_dsp tree is about
 # 3 ns deeper than the clk_afe and pclk trees. The functional paths between the domains and the scan ports are
 # then timed against one clock with that skew. A line of buffers ahead of the scan input of each shallower mux
-# brings the domain's mean register arrival in shift mode to that of clk_dsp.
+# brings the mean arrival at the domain's port registers in shift mode to that at clk_dsp's.
 if {$level eq "pnc_top"} {
   create_clock -name scan_probe -period 20.0 [get_ports scan_clk]
   set_propagated_clock [get_clocks scan_probe]
   set muxes [dict create clk_dsp u_clk_rst.u_dsp_mux.u_cell clk_afe u_clk_rst.u_afe_mux.u_cell pclk u_clk_rst.u_apb_mux.u_cell]
   set muxes_by_name [dict create {*}[concat {*}[lmap name [dict values $muxes] { list $name 1 }]]]
 
-  # Arrival at the registers in shift mode: scan_clk at the mux, then the mux and the domain's own tree
+  # The port buffer of scan_clk drives the wires to all three muxes. As placed it is the smallest buffer, which
+  # broke the capacitance and slew limits, and it is held fixed below, so it is sized here.
+  foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster $scan_port_cell]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Port registers: the flops behind the data inputs and ahead of the outputs, whose shift-mode arrivals the
+  # port budgets hold within 0.6 ns of their mean. Clocks, resets, strobes and the scan controls are left out.
+  set held_ports {clk_dsp clk_afe pclk scan_clk rst_dsp_n rst_afe_n presetn disp_line disp_frame scan_en scan_mode}
+  set data_inputs [lmap port [all_inputs] { expr {[get_name $port] in $held_ports ? [continue] : $port} }]
+  set port_cells [get_cells -of_objects [concat \
+    [get_fanout -from $data_inputs -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]]]
+  set port_registers [dict create]
+  foreach cell $port_cells {
+    if {[string match sg13g2_*df* [get_property $cell ref_name]]} {
+      dict set port_registers [get_full_name $cell] 1
+    }
+  }
+  puts "shift balance over [dict size $port_registers] port registers"
+
+  # Arrival at the port registers in shift mode: scan_clk at the mux, then the mux and the domain's own tree
   proc shift_arrival {clock mux} {
     set pins [lmap pin [all_registers -clock $clock -clock_pins] {
-      expr {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}
+      expr {[dict exists $::port_registers [get_full_name [get_cells -of_objects $pin]]] ? $pin : [continue]}
     }]
     set tree [expr {[mean [lmap pin $pins { clock_arrival $pin }]] - [clock_arrival [get_pins $mux/A0]]}]
     expr {[clock_arrival [get_pins $mux/A1]] + $tree}

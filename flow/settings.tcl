@@ -94,7 +94,11 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster 8                            ;# fanout limit of the cells
 set clock_skew 0.3
 set offset_cell sg13g2_buf_4
+set scan_port_cell sg13g2_buf_8                ;# port buffer of scan_clk, which feeds the three root muxes
 set ram_trunk_cell sg13g2_buf_8
+set ram_middle_cell sg13g2_buf_16
+set ram_drop_cell sg13g2_buf_8
+set ram_drop_above 12.0                        ;# um above a RAM's clock pins, clear of its halo
 
 set ram_offset {slow 1.30 fast 0.55}            ;# RAM clocks ahead of the registers that drive them
 set offset_tolerance 0.2
