@@ -4,8 +4,8 @@ proc bounds_walk {inst} {
   expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|.*lgcp)} [$master getName]]}
 }
 
-# Mark the logic reached from a lane register, forward to the next registers or back to the last ones
-proc mark_cone {start lane forward} {
+# Mark the logic behind a lane register or RAM, back to the last registers
+proc mark_cone {start lane} {
   set todo [list $start]
   while {[llength $todo]} {
     set inst [lindex $todo end]
@@ -13,12 +13,12 @@ proc mark_cone {start lane forward} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::region_fanout} continue
-      if {$forward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+      if {![$iterm isInputSignal]} continue
       foreach other [$net getITerms] {
         set cell [$other getInst]
-        if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
-        if {[bounds_walk $cell] || [info exists ::visited($cell,$lane,$forward)]} continue
-        set ::visited($cell,$lane,$forward) 1
+        if {![$other isOutputSignal]} continue
+        if {[bounds_walk $cell] || [info exists ::visited($cell,$lane)]} continue
+        set ::visited($cell,$lane) 1
         dict set ::cell_lanes($cell) $lane 1
         lappend todo $cell
       }
@@ -27,12 +27,16 @@ proc mark_cone {start lane forward} {
 }
 
 # LANE OF EACH CELL
+# A cell belongs to a lane when it feeds that lane's registers or RAM alone. Logic that only carries a lane's
+# results to shared registers stays free. Held in the band, the first mux level of the demodulator's error pick
+# stood beside the lanes, and its select ran half the height of the partition there and back.
 array set cell_lanes {}
 foreach inst [$block getInsts] {
-  if {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] && ![[$inst getMaster] isBlock] && [bounds_walk $inst]} {
-    dict set cell_lanes($inst) $lane 1
-    mark_cone $inst $lane 1
-    mark_cone $inst $lane 0
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] && [bounds_walk $inst]} {
+    if {![[$inst getMaster] isBlock]} {
+      dict set cell_lanes($inst) $lane 1
+    }
+    mark_cone $inst $lane
   }
 }
 

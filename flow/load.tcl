@@ -63,6 +63,10 @@ if {[info exists free_scan_enable]} {
 }
 set_dont_use $dont_use
 
+# Data slews are held to a third of the library's limit. Past that, the flow's parasitics and the sign-off's
+# extraction part most: on one partition path with 1.0 to 1.4 ns slews, the sign-off read 0.16 ns more delay.
+set_max_transition $max_data_slew [current_design]
+
 # Every port of the top keeps a buffer of its own. Left to itself, repair there took out the buffers of 41
 # front-end inputs and drove the FIFO words' logic straight from the pins. The partition's repair keeps its port
 # buffers unasked, and the setting cost it 0.26 ns of setup.

@@ -112,6 +112,7 @@ set derate 0.05
 set worst_paths 10
 
 # TIMING REPAIR
+set max_data_slew 0.8                          ;# ns, slow corner
 set setup_margin 0.10                          ;# ns, for the step from estimates to extraction
 set hold_margin 0.05                           ;# ns, past the 50 ps uncertainty of the SDC
 set eco_setup_margin 0.05                      ;# ns, the ECO starts from extracted wires
