@@ -44,8 +44,10 @@ set_false_path -hold -from $asynchronous
 # paths that end at D carry nothing in this mode. Where they cross between
 # the three domains, the domains' trees start from scan_clk through different
 # muxes, so their hold is not checked. Setup stays timed, and every path into
-# SCD keeps its hold check.
-set data_pins [get_pins -hierarchical -filter "lib_pin_name == D"]
+# SCD keeps its hold check. Only the data pins of the top's own scan flops
+# are named. A query of every pin called D also took in the fourth inputs of
+# gates, and in flat timing the partitions' pins as well.
+set data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == D"]
 set afe_to_dsp [get_cells {u_afe_rx.*wr_gray* u_afe_rx.*entry* u_afe_rx.ack* u_afe_rx.closed*}]
 set dsp_to_afe [get_cells {u_afe_rx.*rd_gray* u_afe_rx.flush_req*}]
 set apb_to_dsp [get_cells {u_apb_regs.u_*_handshake.req* u_apb_regs.snapshot* u_apb_regs.acc_op* u_apb_regs.acc_cmd* u_clk_rst.u_apb_rst.held_n*}]

@@ -81,6 +81,7 @@ check-hold-broken: $(PART)/layout/cts.def
 # database gives its clock-tree netlist and placement estimates instead.
 CHECK_STA ?= sta -threads 2 -exit -no_splash
 CHECK_MODES := func shift
+FLAT_TIMEOUT ?= 1800                          # seconds a session, after which the case fails
 flat_input = $(if $(wildcard $(BUILD)/$(1)/final/final.v),$(BUILD)/$(1)/final/$(2),$(CHECKS)/flat/$(1)_cts$(suffix $(2)))
 
 .PHONY: check-flat check-flat-broken
@@ -99,7 +100,7 @@ define flat_sessions
 	  result=$(1)/$${mode}_$$corner.txt; rm -f $$result; \
 	  ( env MODE=$$mode CORNER=$$corner NETLIST_PART=$(2) NETLIST_TOP=$(call flat_input,pnc_top,final.v) \
 	    SPEF_PART=$(call flat_input,pnc_part,pnc_part_$$corner.spef) SPEF_TOP=$(call flat_input,pnc_top,pnc_top_$$corner.spef) \
-	    OUT=$$result.part $(CHECK_STA) scripts/checks/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 \
+	    OUT=$$result.part timeout $(FLAT_TIMEOUT) $(CHECK_STA) scripts/checks/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 \
 	    && mv $$result.part $$result ) & \
 	done; done; wait
 endef

@@ -43,23 +43,45 @@ foreach part $parts {
 
 # RESULTS
 set out [open $::env(OUT) w]
-set far [lindex $parts end]
-set far_inputs [get_pins -filter "direction == input" $far/*]
-set far_outputs [get_pins -filter "direction == output" $far/*]
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts $out [format "SUMMARY %s %s setup %.3f hold %.3f tns %.3f" $mode $corner $setup $hold [total_negative_slack -max]]
 puts $out "source $::env(NETLIST_TOP) $::env(SPEF_TOP), $::env(NETLIST_PART) $::env(SPEF_PART)"
+
+# PATHS BETWEEN THE TOP AND THE FAR PARTITION
+# Paths are found by their endpoints, behind the far partition's data inputs and behind its outputs, and kept by
+# where they start. In shift mode a report with -from or -through did not end within an hour, while one with
+# -to alone takes seconds. Clock, reset and scan controls are left out, since they reach every register.
+set far [lindex $parts end]
+set held {clk rst_n scan_en scan_mode}
+set far_inputs [lmap pin [get_pins -filter "direction == input" $far/*] { expr {[get_name $pin] in $held ? [continue] : $pin} }]
+set far_outputs [get_pins -filter "direction == output" $far/*]
+set worst {}
+foreach {label ends from_far} [list "top to $far" [get_fanout -from $far_inputs -endpoints_only -flat] 0 \
+                                    "$far to top" [get_fanout -from $far_outputs -endpoints_only -flat] 1] {
+  foreach delay {max min} {
+    puts $out "\n$label, $delay paths"
+    set kept 0
+    foreach path_end [find_timing_paths -path_delay $delay -to $ends -group_path_count 400 -endpoint_path_count 4 -sort_by_slack] {
+      set start [get_full_name [get_property $path_end startpoint]]
+      if {[string match "$far/*" $start] != $from_far} continue
+      set end [get_property $path_end endpoint]
+      puts $out [format "%-60s %-70s %8.3f" $start [get_full_name $end] [get_property $path_end slack]]
+      if {[incr kept] == 1} {
+        lappend worst $delay $end
+      }
+      if {$kept == 3} break
+    }
+    if {$kept == 0} {
+      error "no $delay path $label"
+    }
+  }
+}
 close $out
 
-foreach {label delay through} [list "top to $far" max $far_inputs "top to $far" min $far_inputs \
-                                   "$far to top" max $far_outputs "$far to top" min $far_outputs] {
-  set report [open $::env(OUT) a]
-  puts $report "\n$label, $delay paths"
-  close $report
-  report_checks -path_delay $delay -through $through -group_path_count 3 -digits 3 -format end >> $::env(OUT)
+# Each worst path in full, once the path search above is done with
+foreach {delay end} $worst {
+  report_checks -path_delay $delay -to $end -digits 3 >> $::env(OUT)
 }
-report_checks -path_delay max -through $far_inputs -digits 3 >> $::env(OUT)
-report_checks -path_delay min -through $far_outputs -digits 3 >> $::env(OUT)
 report_checks -path_delay max -digits 3 >> $::env(OUT)
 report_checks -path_delay min -digits 3 >> $::env(OUT)
