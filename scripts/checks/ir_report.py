@@ -24,7 +24,7 @@ def main():
     args = parser.parse_intermixed_args()
 
     out = [f"Fed at the crossings of TopMetal2 straps assumed {args.pitch} um apart with every TopMetal1 strap. "
-           f"Power is an estimate at the typical corner with every signal toggling at {args.activity} of the clock.",
+           "Power is at the typical corner.",
            "", f"{'level':9} {'rail':5} {'power mW':>9} {'feeds':>6} {'drop mV':>8} {'drop %':>7} {'limit %':>8}"]
     failures = []
     shares = {}
@@ -35,7 +35,15 @@ def main():
             source = next(row[1] for row in fields if row[0] == "source")
             power = next(float(row[1]) for row in fields if row[0] == "power")
             feeds = {row[1]: int(row[2]) for row in fields if row[0] == "feeds"}
-            out.insert(1, f"{level}: {source}")
+            kind, activity = next((row[1], row[2]) for row in fields if row[0] == "activity")
+            if kind == "estimate" and float(activity) != float(args.activity):
+                raise ValueError(f"the table was made at activity {activity}, not {args.activity}")
+            if kind == "workload":
+                power_note = f"power from the workload's activity ({activity})"
+            else:
+                power_note = (f"power an ESTIMATE, every signal toggling at {activity} of its clock, "
+                              "since no workload activity was given")
+            out.insert(1, f"{level}: {source}; {power_note}")
             for rail in ("VDD", "VSS"):
                 drop = worst_drop(f"{table}.{rail}.volts", rail)
                 share = 100.0 * drop / SUPPLY
