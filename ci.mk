@@ -31,9 +31,6 @@ signoff-top: signoff-part
 signoff: signoff-top checks check-scan check-xprop
 	$(MAKE) equiv-part equiv-top
 
-# Small copies of the placed layouts for the README (doc/images)
-readme-pictures: place
-	LEVEL=pnc_top STAGE=place WIDTH=720 PICTURE=doc/images/pnc_top_place.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_splash flow/picture.tcl > /dev/null
-	LEVEL=pnc_part STAGE=place WIDTH=240 PICTURE=doc/images/pnc_part_place.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_splash flow/picture.tcl > /dev/null
+# The README's picture of the routed top, with the partitions' and RAMs' layouts in place (doc/images)
+readme-pictures: $(TOP)/final/final.gds
+	$(KLAYOUT) -zz -r flow/readme_picture.py -rd gds=$< -rd out=doc/images/pnc_top.png -rd width=960
