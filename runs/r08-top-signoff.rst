@@ -46,8 +46,8 @@ It took 34 minutes on eight threads::
      - 99 of 4274 registers' next states differ from the RTL: u_pos.mag_negative[0] ...
      - the check pairs registers by name and cannot pair pnc_pos's unpacked
        per-partition arrays (616 RTL and 566 netlist registers without a
-       partner); eqcheck proves the final netlist equal to the RTL, so
-       ``u_pos.*`` is listed under [[retimed]]
+       partner); the equivalence run proves the final netlist equal to the
+       RTL, so ``u_pos.*`` is listed under [[retimed]]
    * - gatesim
      - 6 of 24 items; synth/test=workload fails from seed1, seed3: report
        word 0 expected cf10805e, got 8b2b7a1f
