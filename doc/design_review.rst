@@ -4,9 +4,12 @@ Vilnius-PNC design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults that they could show. A second round of cases, read from the plan and
-the requirements, followed once the interface was written. Each case below
-gives its failing case, its severity, the fix now in the specification, and
-the test or run that covers it. Bench runs are named by their plusargs.
+the requirements, followed once the interface was written. Each row gives the
+failing case, its severity, the fix now in the specification and the test or
+run that covers it. Bench runs are named by their plusarg (``+test=NAME``,
+as in ``design.json`` and the simulator make include), and layout runs by
+their record in ``runs/`` or their make target. No finding was rejected, and
+no requirement was eased.
 
 First round
 -----------
@@ -29,23 +32,23 @@ First round
        ref_tap, ref_hop and ref_update_en carry the 4/3 multicycle, and they
        are captured in the last cycle of each hold. rst_n is not
        resynchronized in the partitions.
-     - assertions in pnc_ref_hist and pnc_part_in; flat timing of ref_start
-       at both corners (not yet run)
+     - assertions in pnc_ref_hist and pnc_part_in, live in every bench run;
+       ``make check-flat`` (run r08: functional mode met at both corners)
    * - R2
      - The error loop and the 4-cycle hold were to be bench assertions, but
        the bench sees only the ports and is rerun on netlists.
      - serious
      - Both are concurrent assertions in the RTL.
-     - every bench run on RTL with the assertions live; a deliberate fault
-       fires each assertion
+     - every bench run on the RTL with the assertions live; no run injects
+       a fault to fire each assertion
    * - R3
      - rst_afe_n in mid-set cleared the FIFOs but not set assembly, so the
        next set mixed two acquisitions.
      - serious
      - Set-start tag in every FIFO entry, reference word with line 0 of bus
-       s0, all five FIFOs drop to the next set start after any reset,
-       overrun or discard, and updates wait for 17 consecutive sets.
-     - +test=resets (RST_AFE and BAD_ORDER sets), +test=rstmid
+       s0, and all five FIFOs drop to the next set start after any reset,
+       overrun or discard.
+     - +test=resets (sets marked RST_AFE and BAD_ORDER), +test=rstmid
    * - R4
      - A host stalling rpt_ready across disp_frame broke valid/ready or mixed
        frames, and a frame over 256 words wrapped.
@@ -53,8 +56,9 @@ First round
      - Swap at the first report boundary after the strobe and only when the
        read side is free, otherwise drop and count the new frame. Stop at 256
        words and count the truncation. Every frame ends with rpt_last.
-     - +test=stall; the overfull frame only in the report buffer's unit test
-       (see the open items)
+     - +test=stall for the stalled swap; no run fills a frame past 256
+       words, so truncation is not covered (a surviving mutant of
+       TRUNCATIONS, run r05)
    * - R5
      - presetn alone during a register transfer cleared the request 100 ps
        before the destination edge, so the destination could load a torn
@@ -78,8 +82,9 @@ First round
      - serious
      - Offset measured from the registers that drive the RAM inputs, and
        made deeper (R8).
-     - schedule check on the routed database; hold in sign-off; hold-buffer
-       area script (not yet run)
+     - ``make check-schedule`` (runs r07, r08); hold in the whole sign-off
+       of both levels (runs r06, r08); ``make check-hold`` (run r07:
+       partition 0.927%, top 0.257%)
    * - R8
      - The fast offset had been scaled from the trunk, but it is made of leaf
        buffers whose fast delay is about 0.41 of the slow one, leaving A_DIN
@@ -88,22 +93,116 @@ First round
      - Offsets sized from the fast corner: -0.55 ns fast and -1.30 ns slow,
        on both tap RAM ports and both report RAMs, confirmed from the first
        built tree.
-     - schedule check at both corners; sign-off hold (not yet run)
-
-The lesser findings of that round are in the specification: each set's
-carrier stays with its residuals and each write-back uses the hop of its own
-read; a symbol-end mark travels with the broadcast; the single-cycle signals
-keep about 4 ns of slack; the throughput figure needs sets offered at least
-at capacity; report words per symbol fit a 60 Hz frame in 256 words; the
-display strobes last at least 3 clk_dsp cycles; a tap clear waits for the set
-in progress; the clk_afe side stays in reset until its second edge after
-restart; the read path keeps about 0.3 ns at zero skew; a partition holds
-about 2,200 scan flops at 62%; the strip height follows the column width; the
-top has four chains, one per domain and two for clk_dsp; the partition pitch
-stays a whole number of strap pitches; the chip owns the TopMetal1 drop
-between its TopMetal2 crossings; the -55 C RAM view stands for -40 C; and at
-two lanes the multicycle becomes 8/7. None was rejected and no requirement
-was eased.
+     - run r03 (fast offsets 0.547 to 0.594 ns on the first tree);
+       ``make check-schedule`` at both corners; hold in the whole sign-off
+       (runs r06, r08)
+   * - L1
+     - Line 3's residual leaves the lane about 3 cycles into the next set,
+       so the demodulator could mix it with the next set's carrier and the
+       write-back could use the next hop.
+     - minor
+     - Each set's carrier stays with its residuals, and each write-back uses
+       the address and hop of its own read.
+     - +test=hop, compared with the model
+   * - L2
+     - Demodulators and the slicer had no shared symbol edge.
+     - minor
+     - A symbol-end mark travels with the broadcast.
+     - +test=symbol
+   * - L3
+     - The plan gave no slack for samples, car_, cfg_ and dem_ across the
+       strip.
+     - minor
+     - They are single-cycle and keep about 4 ns of slack after derate and
+       skew.
+     - setup in the whole sign-off of both levels (runs r06, r08);
+       ``make check-flat`` (run r08)
+   * - L4
+     - The throughput figure needs sets offered faster than capacity, and
+       the FIFOs alone cannot hold a set.
+     - minor
+     - The partition's double buffer holds the set, and a set that finds the
+       fill buffer full is dropped and counted. The figure itself was
+       redefined in S5.
+     - +test=workload, +test=overrun
+   * - L5
+     - Report words per symbol and the shortest symbol were not tied to the
+       frame.
+     - minor
+     - They are chosen so that a 60 Hz frame fits in 256 words (interface
+       note, Position and report words).
+     - the interface note's derivation; no run fills a whole frame
+   * - L6
+     - disp_line and disp_frame had no minimum width, so a short strobe
+       could fall between synchronizer edges.
+     - minor
+     - Both stay high for at least 3 clk_dsp cycles.
+     - +test=hop with 5-cycle strobes; the 3-cycle minimum is not run
+   * - L7
+     - A tap clear during a set would be overwritten by the set's
+       write-backs, and shift leaves random data in the RAMs.
+     - minor
+     - A clear waits for the set in progress to drain. Functional use after
+       shift starts with rst_dsp_n and its clear.
+     - +test=clear; no run goes from shift to functional use
+   * - L8
+     - The clk_afe side could leave reset before its clock restarted, and
+       reset lengths were not tied to the synchronizers.
+     - minor
+     - The clk_afe side stays in reset until its second edge after restart.
+       Minimum lengths are set by the pulse reaching every synchronizer.
+     - +test=rstmin, +test=afestop
+   * - L9
+     - The read path was put at 0.5 ns at zero skew.
+     - minor
+     - About 0.3 ns, with the scan flop's 0.32 ns setup and the realistic
+       clock slew; the RAM clocks are scheduled early (R8).
+     - setup in the whole sign-off of both levels (runs r06, r08)
+   * - L10
+     - The plan had no flop count for a partition against the 7 mm2
+       ceiling.
+     - minor
+     - At 820 x 1,640 um and 62% a partition holds about 2,200 scan flops,
+       and the ceiling allows about 3,300. LANES is settled on the first flop
+       count.
+     - run r01 (LANES kept at 4)
+   * - L11
+     - The strip height and the column width were set apart, so the top's
+       utilization was not fixed.
+     - minor
+     - The strip is 60 um plus half the column, so the column sets the top's
+       utilization. The report RAMs may stand rotated in the column.
+     - floorplan check (``make check-floorplan``); the specification,
+       Outline at RTL freeze
+   * - L12
+     - Top scan chains could mix domains and would need lockup latches.
+     - minor
+     - Each chain stays in one domain. The first synthesis needed a third
+       clk_dsp chain, so the block has 21 chains.
+     - ``make check-floorplan`` (chains); ``make check-scan``
+   * - L13
+     - A changed outline could move the partitions' straps off the top's.
+     - minor
+     - The partition pitch stays a whole number of TopMetal1 strap pitches.
+     - ``make check-floorplan`` (strap alignment)
+   * - L14
+     - The drop along TopMetal1 between the chip's TopMetal2 crossings had no
+       owner.
+     - minor
+     - It belongs to the chip, and the integration notes state the assumed
+       TopMetal2 pitch (100 um).
+     - ``make check-ir``; run r10
+   * - L15
+     - The kit's fast RAM view is characterized at -55 C, not -40 C.
+     - minor
+     - It stands for the -40 C corner, and the documents say so.
+     - no run; stated in the specification and the integration notes
+   * - L16
+     - At two lanes a value is held 8 cycles, so the 4/3 multicycle would be
+       wrong.
+     - minor
+     - At LANES = 2 the multicycle becomes 8/7.
+     - no run; the design is built at LANES = 4
 
 Second round
 ------------
@@ -126,7 +225,7 @@ Second round
      - The FIFO read sides and set assembly stay in flush until an
        acknowledge, synchronized from clk_afe, shows that the write pointers
        have been cleared. The request is set by rst_dsp_n.
-     - +test=afestop
+     - +test=afestop (rst_dsp_n while clk_afe is stopped)
    * - S2
      - With the front end idle, the last reports either stayed in the buffer
        or, after one swap of an empty buffer, every later frame was dropped
@@ -135,7 +234,8 @@ Second round
      - A report boundary is any cycle with no report write, a swap needs a
        word in the fill buffer, and a read side with nothing to send is
        free.
-     - +test=stall; report buffer unit test
+     - +test=afestop (the last reports leave after clk_afe stops);
+       +test=stall (a frame strobe with nothing filled)
    * - S3
      - After presetn alone the registers read their reset values while the
        canceller kept the old copies.
@@ -151,8 +251,8 @@ Second round
      - After any gap, including an interval longer than GAP_LIMIT between set
        beginnings, updates wait until the history holds 17 consecutive
        words.
-     - +test=clear (one-hop clear of an inactive hop), +test=resets
-       (IDLE_BEFORE)
+     - +test=clear (one-hop clear of an inactive hop), +test=resets (sets
+       marked IDLE_BEFORE)
    * - S5
      - The throughput figure could only reach 128 cycles with most sets
        dropped, so no update ran and the power activity left out the update
@@ -161,9 +261,9 @@ Second round
      - The workload offers one set every 32 clk_afe cycles with clk_afe at
        exactly clk_dsp / 4, requires zero overruns and active updates, and
        gives both the figure and the power activity. Overruns are exercised
-       in a run of their own. The plan's definition of the figure, taken
-       while overruns occur, is replaced by this one.
-     - +test=workload, +test=overrun
+       in a run of their own.
+     - +test=workload (128 cycles a set, no overrun); +test=overrun; the
+       workload's activity gives the power of run r10
    * - S6
      - At 64% top utilization the strip would be too low for the report RAMs,
        and the rotated fallback too narrow, while at the drawn column width
@@ -172,4 +272,5 @@ Second round
      - The column stays wide enough for the RAMs upright in the strip, and
        the top's logic is confined to placement regions sized for 64%, with
        the rest blocked.
-     - floorplan check script; outline derived at RTL freeze (not yet done)
+     - ``make check-floorplan``; the specification, Outline at RTL freeze
+       (run r08: 64.1% placed)
