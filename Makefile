@@ -101,17 +101,51 @@ route-top: $(TOP)/final/final.gds
 route: route-part route-top
 
 # HANDOFF
-# Layout, abstract, timing views, netlist, parasitics and both modes' constraints of each level
+# Routed database, DEF, GDS, abstract, timing views, netlist, parasitics and both modes' constraints of each
+# level. The constraints are copies, one for each mode and corner, with the port budgets resolved on the routed
+# database at that corner, in a session that also times the committed constraints as the sign-off does. Each copy
+# is then timed in a plain timer on the netlist, and the rule fails where the copy needs the sign-off command's
+# procedures, where reading it gives other messages, or where the two worst slacks part by more than the margin.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := pnc_part pnc_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_MARGIN := 0.010
+HANDOFF_OPENROAD ?= $(OPENROAD) -threads 1 -exit -no_splash
+HANDOFF_STA ?= sta -threads 1 -exit -no_splash
+
 handoff: route $(PART_VIEWS) $(call view_files,pnc_top)
-	@for level in pnc_part pnc_top; do \
-	  mkdir -p $(BUILD)/handoff/$$level; \
-	  cp $(BUILD)/$$level/final/final.gds $(BUILD)/handoff/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/final/final.v $(BUILD)/handoff/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(BUILD)/handoff/$$level/; \
-	  cp $(BUILD)/$$level/final/$${level}_*.spef $(BUILD)/handoff/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(BUILD)/handoff/$$level/; \
+	@for level in $(HANDOFF_LEVELS); do \
+	  dir=$(HANDOFF)/$$level; rm -rf $$dir; mkdir -p $$dir/logs; \
+	  cp $(BUILD)/$$level/layout/eco.odb $$dir/$$level.odb; \
+	  cp $(BUILD)/$$level/final/final.def $$dir/$$level.def; \
+	  cp $(BUILD)/$$level/final/final.gds $$dir/$$level.gds; \
+	  cp $(BUILD)/$$level/final/final.v $$dir/$$level.v; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $$dir/; \
+	  cp $(BUILD)/$$level/final/$${level}_*.spef $$dir/; \
 	done
-	@ls -l $(BUILD)/handoff/*
+	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
+	  logs=$(HANDOFF)/$$level/logs; \
+	  for corner in $(CORNERS); do \
+	    LEVEL=$$level MODE=$$mode CORNER=$$corner OUT=$(HANDOFF)/$$level/$$level.$$mode.$$corner.sdc \
+	      TIMING=$$logs/committed_$${mode}_$$corner.txt \
+	      $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl > $$logs/committed_$${mode}_$$corner.log 2>&1 & \
+	  done; wait; \
+	  for corner in $(CORNERS); do \
+	    [ -f $(HANDOFF)/$$level/$$level.$$mode.$$corner.sdc ] \
+	      || { tail -n 20 $$logs/committed_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done; done
+	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) SDC=$(HANDOFF)/$$level/$$level.$$mode.$$corner.sdc \
+	      OUT=$(HANDOFF)/$$level/logs/handoff_$${mode}_$$corner.txt \
+	      $(HANDOFF_STA) flow/handoff_timing.tcl > $(HANDOFF)/$$level/logs/handoff_$${mode}_$$corner.log 2>&1 & \
+	  done; wait; \
+	done; done
+	python3 flow/handoff_compare.py --report $(HANDOFF)/timing.rpt --margin $(HANDOFF_MARGIN) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(level):$(mode):$(corner):$(HANDOFF)/$(level)/logs)))
 
 # PICTURES
 PICTURES := $(foreach level,$(PART) $(TOP),$(foreach stage,floorplan place route,$(level)/pictures/$(stage).png))
