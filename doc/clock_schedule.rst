@@ -2,59 +2,171 @@ Vilnius-PNC clock schedule
 ==========================
 
 Every register of the block is clocked at the mean arrival of its level's
-tree, within the skew limits, except the RAM clock pins below. Each offset is
-measured from the mean clock arrival at the registers that drive that RAM's
-inputs, at each corner.
+tree, within the skew limits of the specification. The RAM clock pins are the
+only scheduled pins. Each is clocked early, and its offset is measured from
+the mean clock arrival at the registers that drive that RAM's inputs, not
+from the mean of the whole level. The offset is built by tapping the RAM
+clocks from the trunk ahead of the leaf levels of the register tree.
+
+Scheduled pins
+--------------
+
+The 16 tap RAMs sit in the four instances of one partition layout, so the
+eight tap RAM pins of ``pnc_part`` stand for the same pins in ``u_part0`` to
+``u_part3``. They are measured on the partition's own database against the
+partition's own registers, and the offsets are the same in every instance.
+The report RAMs are single-port and have one clock pin each.
+
+The measured offsets are from ``make check-schedule`` on the build of commit
+5559229 on the outline derived at RTL freeze (partition 813.6 x 1,627.2 um),
+with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 9 11 11 20
+
+   * - pin
+     - plan slow (ns)
+     - plan fast (ns)
+     - measured slow (ns)
+     - measured fast (ns)
+     - reason
+   * - u_partK/g_lane[0].u_lane.g_ram[0].u_ram.u_macro/A_CLK
+     - -1.30
+     - -0.55
+     - -1.378
+     - -0.582
+     - write port: A_DIN and address hold
+   * - u_partK/g_lane[0].u_lane.g_ram[0].u_ram.u_macro/B_CLK
+     - -1.30
+     - -0.55
+     - -1.378
+     - -0.582
+     - read port: clock to B_DOUT into read_q, address hold
+   * - u_partK/g_lane[1].u_lane.g_ram[0].u_ram.u_macro/A_CLK
+     - -1.30
+     - -0.55
+     - -1.358
+     - -0.607
+     - write port
+   * - u_partK/g_lane[1].u_lane.g_ram[0].u_ram.u_macro/B_CLK
+     - -1.30
+     - -0.55
+     - -1.370
+     - -0.611
+     - read port
+   * - u_partK/g_lane[2].u_lane.g_ram[0].u_ram.u_macro/A_CLK
+     - -1.30
+     - -0.55
+     - -1.388
+     - -0.600
+     - write port
+   * - u_partK/g_lane[2].u_lane.g_ram[0].u_ram.u_macro/B_CLK
+     - -1.30
+     - -0.55
+     - -1.388
+     - -0.600
+     - read port
+   * - u_partK/g_lane[3].u_lane.g_ram[0].u_ram.u_macro/A_CLK
+     - -1.30
+     - -0.55
+     - -1.393
+     - -0.610
+     - write port
+   * - u_partK/g_lane[3].u_lane.g_ram[0].u_ram.u_macro/B_CLK
+     - -1.30
+     - -0.55
+     - -1.394
+     - -0.611
+     - read port
+   * - u_rpt_buf.g_ram[0].u_ram.u_macro/A_CLK
+     - -1.30
+     - -0.55
+     - -1.473
+     - -0.564
+     - report RAM: input hold and read data
+   * - u_rpt_buf.g_ram[1].u_ram.u_macro/A_CLK
+     - -1.30
+     - -0.55
+     - -1.476
+     - -0.567
+     - report RAM: input hold and read data
+
+Every pin lands within the 0.2 ns tolerance at both corners. The report RAMs
+at the slow corner stand nearest the edge, 0.176 ns earlier than planned.
+
+Reasons
+-------
+
+The figures below are the kit's RAM and cell views at the slow corner
+(1.08 V, 125 C) and the fast corner (1.32 V, -40 C, RAM view at -55 C), as
+the Timing plan section of the specification derives them.
+
+- Input hold. The registers that drive a RAM's inputs change them 0.36 ns
+  after their clock at the slow corner and 0.14 ns at the fast corner. The
+  RAM asks for 1.05 ns of hold on A_DIN and 0.95 ns on the addresses at the
+  slow corner, and 0.39 ns on A_DIN at the fast corner. At zero skew every
+  RAM input would need delay cells, and for 18 RAMs that would take most of
+  the 2% hold-buffer budget. An early RAM clock turns the register's clock
+  to Q into hold margin instead.
+- Size at the fast corner, where hold binds: 0.39 + 0.05 - 0.14 = 0.30 ns of
+  need, plus 0.05 ns for derate and the 0.2 ns tolerance, gives 0.55 ns.
+- Size at the slow corner: the offset is made of clock buffers and gates,
+  whose fast delay is about 0.42 of their slow delay, so 0.55 / 0.42 gives
+  1.30 ns. At the slow corner hold then keeps about 0.3 ns. On the first
+  built tree the fast offsets came out at 0.547 to 0.594 ns and the ratio at
+  0.42 to 0.45 (run r03), and the fast figure was fixed at 0.55 ns.
+- Read data. Clock to B_DOUT is 6.61 ns at the slow corner, 6.94 ns with 5%
+  derate. B_DOUT is registered at once in read_q (sdfrbp_1, 0.32 ns setup),
+  and with 0.25 ns of uncertainty and 0.2 ns of wire the read leaves about
+  0.3 ns at zero skew. The early B_CLK gives it about 1.6 ns.
+- Report RAMs. They are clocked early by the same figures, for the hold of
+  their inputs against the report buffer's registers and for the read data
+  into the report stream's registers.
+
+Loops that pay it back
+~~~~~~~~~~~~~~~~~~~~~~
+
+The offset is built on the RAM clocks and never by delaying registers. The
+lane accumulate, the tap read-modify-write (read on port B, registered,
+updated, written back on port A four cycles later) and the error path to the
+next set's tap 0 update are register loops, so skew given to a register on
+one side of a loop is taken back on the other side. An early RAM clock is
+paid back only on the RAM's input setup, which keeps over 5 ns even at the
+tolerance edge (-1.50 ns at the slow corner). Below the RAM tap the register
+branch of the partition is built to carry at least 1.3 ns at the slow
+corner, inside the 2.7 ns limit of a partition tree.
+
+The check
+---------
+
+``make check-schedule`` writes the clock arrival of every register and RAM
+pin from the routed database of each level at the slow and the fast corner,
+with extracted parasitics, and judges every scheduled pin against its plan
+in ``build/checks/skew_schedule.rpt``. The report begins with the database,
+corner and parasitics that each table came from, then gives one row for each
+pin and corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - pins
-     - count
-     - slow_1p08V_125C
-     - fast_1p32V_m40C
-     - reason
-   * - tap RAM A_CLK (write port)
-     - 16
-     - -1.30 ns
-     - -0.55 ns
-     - A_DIN needs 0.39 ns of hold at the fast corner against 0.14 ns of
-       clock to Q of the write-back register
-   * - tap RAM B_CLK (read port)
-     - 16
-     - -1.30 ns
-     - -0.55 ns
-     - the 6.94 ns read (clock to DOUT with derate) leaves about 0.3 ns at
-       zero skew; the early clock gives about 1.6 ns, and the address hold
-       (0.95 ns at slow) is met without buffers
-   * - report RAM A_CLK
-     - 2
-     - -1.30 ns
-     - -0.55 ns
-     - the same read and input-hold figures as the tap RAM port
-   * - every other register
-     - all
-     - 0
-     - 0
-     - the accumulate, read-modify-write and error loops pay back any
-       register offset
+   * - column
+     - meaning
+   * - pin ns
+     - clock arrival at the RAM pin, midway between early and late
+   * - regs ns
+     - mean clock arrival at the registers that launch into the RAM's inputs
+   * - regs
+     - number of those registers
+   * - offset
+     - pin ns less regs ns
+   * - plan
+     - the planned offset of the table above
+   * - error
+     - offset less plan; the row reads ``within`` when it is at most 0.2 ns
+       either way and ``OUTSIDE`` otherwise
 
-Each pin must land within 0.2 ns of its planned offset at both corners. The
-offset is sized at the fast corner (0.30 ns of need, 0.05 ns of derate and
-0.2 ns of tolerance) and carried to the slow corner by the ratio of fast to
-slow delay of clock buffers and gates (about 0.42). The fast figure is
-confirmed from the first built tree and then fixed here.
-
-The offset is built by tapping the RAM clocks from the partition trunk ahead
-of the leaf levels. Below the tap the register branch carries at least 1.3 ns
-at the slow corner, inside the 2.7 ns limit of a partition tree.
-
-The fast figure was confirmed on the first built tree (0.547 to 0.594 ns on
-the clock-tree database) and is fixed at -0.55 ns.
-
-``make check-schedule`` checks every scheduled pin on the routed databases at
-both corners with extracted parasitics. On the first routing the tap RAMs land
-at -1.356 to -1.382 ns (slow) and -0.550 to -0.561 ns (fast), within
-tolerance. The report RAMs land at -0.659 ns (fast), within, and at -1.641 ns
-(slow), 0.34 ns outside, because the top's RAM tap runs ahead of a register
-tree that grew during repair. That miss is open.
+The last line is ``CHECK PASS`` or ``CHECK FAIL`` with the first miss. The
+check also fails when a table is missing or a session left parasitic nodes
+unread. ``make check-schedule-broken`` moves the first tap RAM of the
+partition onto a register leaf and must fail.
