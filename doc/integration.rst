@@ -1,60 +1,493 @@
 Vilnius-PNC integration notes
 =============================
 
-The block is delivered as one hard macro, ``pnc_top``, of 3,610 x 1,805 um
-with the four partitions inside it. Its ports and registers are specified in
-the interface note (Vilnius-PNC interface). These notes cover what chip
-integration needs beyond that.
+The block is delivered as one hard macro, ``pnc_top``, with the four
+partitions (``pnc_part``, instances ``u_part0`` to ``u_part3``) inside it.
+Its ports and registers are specified in the interface note (Vilnius-PNC
+interface) and its clocking, timing plan and floorplan in the specification
+(Vilnius-PNC specification). These notes cover what chip integration needs
+beyond them.
+
+The block is not signed off. The open items and their figures are in the
+README and ``signoff/pending``. Unless a line says otherwise, the figures
+below come from the build of commit 5559229 on the outline derived at RTL
+freeze (the specification, Outline at RTL freeze), which we call the freeze
+build here, and each names the make target or run that gave it. On that
+build the block is 3,580.8 x 1,790.4 um (6.411 mm2), and the partitions are
+813.6 x 1,627.2 um at x = 206.4, 1,060.0, 1,913.6 and 2,767.2 um along the
+south edge.
 
 Hand-off views
 --------------
 
-``make handoff`` collects, for each level, the GDS, the LEF abstract, Liberty
-at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, the routed netlist,
-SPEF at the three corners, and the func and shift SDC under
-``build/handoff/LEVEL/``. The partition's views are those from which the top
-was built. Each Liberty view is written in a session of its own with one
-corner loaded, from constraints without a driving cell on the clock port.
+``make handoff`` builds the routed levels if needed and writes, for each
+level, the files below into ``build/handoff/LEVEL/``. The top is built on
+the partition's views in this same folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - file
+     - made from
+     - corner
+   * - ``LEVEL.odb``
+     - the routed database after the ECO stage, in the layout tool's own
+       format (``tools/README.rst``)
+     - none
+   * - ``LEVEL.def``
+     - the same database written as DEF, for other tools
+     - none
+   * - ``LEVEL.gds``
+     - the DEF merged with the kit's cell and RAM layouts, and at the top
+       with the partition's GDS, without time stamps
+     - none
+   * - ``LEVEL.lef``
+     - abstract of the routed database: Metal1 to Metal5 closed over the
+       level, TopMetal1 open except the supply straps, which are its pins;
+       antenna areas of every signal pin
+     - none
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model of the routed database at one corner, with that corner's
+       parasitics and the functional constraints less the driving cell
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+   * - ``LEVEL.v``
+     - netlist of the routed database, with the scan chains stitched
+     - none
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - one extraction of the routed database with the kit's nominal rules,
+       capacitance scaled by 1.12, 1.00 and 0.88 (resistance nominal)
+     - slow with maximum RC, typical, fast with minimum RC
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - the committed constraints of the mode (func or shift), with their
+       port budgets resolved on the routed database at that corner (see
+       below)
+     - slow, typ, fast
+
+Note the following about these views:
+
+- The fast RAM view of the kit is characterized at -55 C and stands for the
+  -40 C corner in every fast figure and in ``LEVEL_fast.lib``.
+- Every RAM has a view at each corner, so no figure rests on a typical-only
+  RAM view. Figures of the top that pass through a partition rest on the
+  partition's timing model, an abstract view of its routed database.
+- The Liberty views cover the functional mode only. Shift-mode timing across
+  the block is given by the netlists, SPEF and shift SDC.
+- The TopMetal1 supply straps are pins of the abstract and must be overlaid
+  by the chip's own straps or crossed by its TopMetal2 (see Power).
+
+Constraints for other timers
+----------------------------
+
+The committed constraints count the port budgets from the mean clock arrival
+of the built tree, through procedures of the sign-off command. The hand-off
+copies replace each such budget by the clock pin of the register nearest to
+that mean, given as ``-reference_pin``, and add ``set_propagated_clock
+[all_clocks]``. Their first lines name each reference pin and the mean
+arrival that it stands for. They need no file outside themselves. Each
+copy counts from the register that the sign-off picks at its corner, so each
+corner has a copy of its own. Two registers of the same clock arrival on
+different branches of the tree share a different part of it with the
+capturing flops, and in the top's shift mode such a choice moved the worst
+slack by 0.2 ns.
+
+``make handoff`` then reads each copy in plain OpenSTA (``sta``) with the
+hand-off netlist, Liberty and SPEF of its corner, at the slow and the fast
+corner. The committed constraints are timed as the sign-off times them, in
+OpenROAD on the DEF with the parasitics read first. The rule fails where a
+copy still needs the sign-off command's procedures, where reading it gives
+other warnings than the committed constraints give, or where the worst setup
+or hold slack of the two parts by more than 0.01 ns. Its table is
+``build/handoff/timing.rpt``. On the freeze build every case agrees to
+within 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - setup, fast (ns)
+     - hold, fast (ns)
+   * - pnc_part, func
+     - 0.085
+     - 0.271
+     - 1.821
+     - 0.083
+   * - pnc_part, shift
+     - 5.029
+     - 0.271
+     - 6.621
+     - 0.083
+   * - pnc_top, func
+     - 0.379
+     - 0.417
+     - 2.696
+     - 0.093
+   * - pnc_top, shift
+     - 2.917
+     - 0.227
+     - 7.152
+     - 0.092
+
+A copy with one input budget raised by 1 ns, and a copy that sources the
+sign-off command's procedures, both failed the comparison.
+
+The top's functional constraints give 40 warnings in plain OpenSTA, the
+committed file and its copies alike: ``u_partK/ref_tap[4:0]`` are not valid
+endpoints of the broadcast multicycle. The partition's timing model has no
+check on those pins, since its logic does not read ref_tap (the sign-off's
+structure check, run r06).
 
 Placement and pins
 ------------------
 
-- clk_dsp, pclk, scan_clk, the APB port and the display strobes are on the
-  north edge at the west end; the clock root is at the northwest corner.
-- The report stream is on the north edge above the report RAMs, over the
-  east half of the block.
-- The front-end buses and clk_afe are on the south edge at the west end, at
-  the foot of the west column.
-- Signals use Metal1 to Metal5. TopMetal2 is left free for the chip.
+Every signal pin is on the north or the south edge, on Metal2, except the
+scan ports, which are on Metal4. Positions are from the west edge of the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - x (um)
+   * - afe_s3 to afe_s0, afe_ref
+     - south
+     - 44 to 133
+   * - clk_afe, rst_afe_n
+     - south
+     - 155.5 and 156.5
+   * - presetn, rst_dsp_n, scan_clk, pclk, clk_dsp
+     - north
+     - 150 to 154
+   * - ``apb_``
+     - north
+     - 167 to 244
+   * - scan_en, scan_mode, scan_in, scan_out
+     - north
+     - 204 to 246
+   * - disp_frame, disp_line
+     - north
+     - 245 and 246
+   * - rpt_last, rpt_ready, rpt_valid, rpt_data
+     - north
+     - 3,052 to 3,084
+
+The front-end ports stand at the foot of the west column, beside the
+capture registers and FIFOs. The APB port, the clocks and the display strobes
+stand at the northwest corner beside the register block and the clock root,
+and the report stream stands above the report RAMs.
+
+The partitions are placed by the top and are not seen by the chip. Their
+pins are on the north edge at the west end, 2 to 122 um from the partition's
+west edge, on Metal2 and, for ``ref_`` and ``cfg_``, Metal4. The top's interface
+registers for each partition sit above its pins.
 
 Power
 -----
 
-The supplies VDD and VSS are the TopMetal1 straps, 43 um apart, running the
-full height of the block, so the partition pitch of 860 um is 20 strap
-pitches. The chip feeds them from TopMetal2 straps crossing them. The block's
-static IR figures assume TopMetal2 straps every 100 um, and the drop along
-TopMetal1 between those crossings is part of the block's 3% (2% in a
-partition, 1% in the top). A wider TopMetal2 pitch moves that drop to the
-chip's budget.
+The block's supplies VDD and VSS are its TopMetal1 straps. Each level has
+2.2 um straps on a pitch of 42.68 um, a VDD and a VSS strap in each pitch,
+the first VDD strap 10 um from each partition's west edge. The partition
+pitch (813.6 um plus the 40 um channel) is 20 strap pitches, so the top's
+straps lie exactly on the partitions' and every strap runs the full height of
+the block. Metal5 straps of 2 um on a 20 um pitch join the RAMs' Metal4
+supply pins to TopMetal1, and Metal1 rails follow the cell rows. TopMetal2 is
+left free for the chip. On the freeze build the floorplan check (``make
+check-floorplan``) finds 168 TopMetal1 straps in the top, none short of the
+full height, and all 152 partition supply pins under the top's straps.
 
-Clocks and resets
------------------
+The chip must feed every TopMetal1 strap from TopMetal2 straps that cross
+it. The IR figures assume TopMetal2 straps every 100 um along the block's
+height, with a feed at every crossing, and the drop along TopMetal1 between
+those crossings counts into the block's 3% (2% in a partition, 1% in the
+top). A wider TopMetal2 pitch moves part of that drop into the chip's own
+budget.
 
-- clk_dsp insertion from the port is at most 5.1 ns, of which the partition
-  trees take at most 2.7 ns; the chip's clock generator must allow for it.
-- clk_afe is forwarded with the front-end buses. Its data is valid from 2 ns
-  to 14 ns after the rising edge at the port, and its insertion is under
-  1.5 ns.
-- The three resets are asynchronous and active low, each released through
-  its own synchronizer; their minimum low times are in the interface note.
-- In shift mode scan_mode holds every synchronized reset inactive, and every
-  flop shifts on scan_clk through the clock mux at its root. After shift,
-  functional use starts with rst_dsp_n, which clears the tap RAMs.
+With the power of the sustained workload at the typical corner (run r10),
+the drops are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - limit
+   * - pnc_part, worst of the four instances
+     - 54.0 to 54.6
+     - 0.078%
+     - 0.122%
+     - 2%
+   * - pnc_top, its own cells and report RAMs
+     - 28.7
+     - 0.461%
+     - 0.258%
+     - 1%
+   * - block, the worst partition and the top added
+     - 246.0
+     - 0.539%
+     - 0.380%
+     - 3%
+
+``make check-ir`` gives an estimate instead, with every signal toggling at
+0.2 of its clock (0.911% VDD for the block in run r10), unless it is given
+the workload's activity file.
+
+Clocks
+------
+
+The four clocks enter at the ports above, clk_afe at the south edge and the
+others at the northwest corner. Each clock tree is built inside the block,
+so the chip delivers the clock to the port with its own insertion only. The
+figures are clock arrivals at the registers, from the port (``make
+check-insertion``, freeze build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, registers
+     - slow (ns)
+     - fast (ns)
+     - limit (ns)
+   * - clk_dsp, the top's registers
+     - 4.432 to 4.703
+     - 1.800 to 1.902
+     - 5.1
+   * - clk_dsp, the partitions' registers
+     - 4.030 to 4.374
+     - 1.666 to 1.786
+     - 5.1
+   * - clk_dsp, at the partitions' clock pins
+     - 1.530 to 1.635
+     - 0.606 to 0.654
+     - 
+   * - clk_dsp, from a partition's clock pin
+     - 2.500 to 2.738
+     - 1.060 to 1.133
+     - 2.7
+   * - clk_afe, capture registers and FIFO write sides
+     - 1.220 to 1.269
+     - 0.487 to 0.504
+     - 1.5
+   * - pclk
+     - 0.740 to 0.750
+     - 0.300 to 0.306
+     - 5.1
+
+The port budgets of each clock count from the mean arrival at its registers
+(``make handoff``, freeze build, as written at the head of each hand-off
+SDC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, level
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - clk_dsp, pnc_top
+     - 4.597
+     - 2.843
+     - 1.859
+   * - pclk, pnc_top
+     - 0.746
+     - 0.463
+     - 0.302
+   * - scan_clk in shift mode, pnc_top
+     - 6.391
+     - 3.840
+     - 2.416
+   * - clk_dsp or scan_clk, pnc_part, from its clock pin
+     - 2.654
+     - 1.654
+     - 1.100
+
+The partition's tree from its clock pin misses its 2.7 ns limit by 0.038 ns
+at the slow corner on this outline, as in run r08. Skew across the block,
+apart from the scheduled RAM pins, is 0.673 ns at the slow corner against the
+0.8 ns limit. scan_clk reaches every flop in shift mode through the root mux
+of its domain, and its insertion is balanced to clk_dsp's (run r07). The
+check above does not measure it.
+
+The RAM clock pins are scheduled early on purpose. The clock schedule note
+(Vilnius-PNC clock schedule) gives every scheduled pin, its plan at each
+corner and its reason, and describes ``make check-schedule`` and how to read
+its report. On the freeze build every pin lands within 0.2 ns of its plan.
+
+Port timing
+-----------
+
+Each interface is timed against the budget of the specification. The
+budgets count from the mean arrival of the clock at the level's registers,
+except the front-end buses, which count from the clk_afe pin. Worst slack is
+from ``make handoff`` on the freeze build, with the hand-off constraints in
+plain OpenSTA in the functional mode, setup at the slow corner and hold at
+the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports of pnc_top
+     - clock
+     - budget (ns)
+     - setup slack (ns)
+     - hold slack (ns)
+   * - afe_s0 to afe_s3, afe_ref
+     - clk_afe at the pin
+     - valid from 2 to 14 after the edge
+     - 13.073
+     - 1.658
+   * - rpt_ready
+     - clk_dsp
+     - 3.6 in; may change 0.2 before the mean
+     - 0.497
+     - 0.127
+   * - rpt_data, rpt_valid, rpt_last
+     - clk_dsp
+     - 3.6 out
+     - 3.077
+     - 0.202
+   * - ``apb_`` inputs
+     - pclk
+     - 9.0 in; may change 0.4 before the mean
+     - 5.055
+     - 0.093
+   * - ``apb_`` outputs
+     - pclk
+     - 9.0 out; held 0.3 past the mean
+     - 8.802
+     - 0.096
+   * - scan_in
+     - the chain's clock
+     - as the other ports of that clock; may change 0.2 before the mean
+     - 15.798
+     - 0.342
+   * - scan_out
+     - none
+     - 8.0 from the last flop
+     - 1.018
+     - not checked
+   * - disp_line, disp_frame, rst_dsp_n, rst_afe_n, presetn
+     - asynchronous
+     - 8.0 to the first synchronizer stage
+     - 7.473
+     - not checked
+
+The partition's ports, between the partition and the top's interface
+registers, have 4.8 ns (60% of the period) as input and output delay on
+clk_dsp. The ``dem_`` outputs are also held 0.5 ns past the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports of pnc_part
+     - setup slack (ns)
+     - hold slack (ns)
+   * - ``smp_``
+     - 1.673
+     - 0.090
+   * - ``ref_`` (multicycle 4 for setup, 3 for hold on the held values)
+     - 1.757
+     - 0.083
+   * - ``car_``
+     - 1.123
+     - 0.114
+   * - ``cfg_``
+     - 1.073
+     - 0.183
+   * - rst_n
+     - 0.568
+     - 0.107
+   * - scan_in, scan_out
+     - 0.947, 0.755
+     - 0.128, 0.235
+   * - ``dem_``
+     - 0.229
+     - 0.123
+
+Resets
+------
+
+The three resets are asynchronous and active low, one for each domain. Each
+is released through a two-flop synchronizer of its own domain. No order is
+required between them. Each may be asserted alone, and the interface note
+(Vilnius-PNC interface, Resets) gives what it does to the other domains. Its
+minimum low times are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - after release
+   * - rst_dsp_n
+     - 48 ns
+     - the tap RAMs are cleared for 512 clk_dsp cycles, and sets that begin
+       meanwhile are dropped and counted
+   * - rst_afe_n
+     - 64 ns with clk_afe running
+     - with clk_afe stopped, its side stays in reset until its second edge
+       after restart
+   * - presetn
+     - 40 ns
+     - an access in the first pclk cycle completes, with up to two more wait
+       states
+
+At power-up all three must be asserted. Functional use after scan shift
+starts with rst_dsp_n, because shift leaves random data in the tap RAMs. The
+bench runs +test=resets, +test=rstmid and +test=rstmin cover each reset
+alone, in mid-traffic and at its minimum length.
+
+Display strobes and the hop scheduler
+-------------------------------------
+
+disp_line and disp_frame come straight from the display timing. They are
+asynchronous, enter through two-flop synchronizers in clk_dsp, and must stay
+high for at least 3 clk_dsp cycles (24 ns). The constraints bound them by
+8 ns to the first synchronizer stage and do not check hold. The hop
+scheduler counts line strobes after each frame strobe and requests a hop
+change at the line set by HOP_LINE. The change takes effect with the first
+set of the next symbol (interface note, Symbols, hops and demodulation).
 
 Scan
 ----
 
-The block has 21 chains of at most 1,500 flops: bits 4k to 4k+3 in
-partition k, bit 16 on clk_afe, bit 17 on pclk and bits 18 to 20 on clk_dsp
-flops of the top. scan_en and scan_mode are 0 in functional use.
+The block has 21 chains (``make check-floorplan``, freeze build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan_in, scan_out bits
+     - place
+     - clock in functional mode
+     - flops
+   * - 4k to 4k + 3
+     - partition k
+     - clk_dsp
+     - 946 each
+   * - 16
+     - top
+     - clk_afe
+     - 831
+   * - 17
+     - top
+     - pclk
+     - 362
+   * - 18, 19, 20
+     - top
+     - clk_dsp
+     - 1,217, 1,218, 1,218
+
+In shift mode scan_mode and scan_en are held at 1, every flop shifts on
+scan_clk (20 ns) through the clock mux at its root, and the synchronized
+resets are held inactive. The shift constraints give every port 10 ns in and
+out against scan_clk's mean register arrival, and each partition's ports
+12 ns. scan_mode and scan_en are 0 in functional use, where each scan input
+is timed on its chain's functional clock and the scan outputs are bounded by
+8 ns from their flops. The chains hold no lockup latches, since each stays in
+one clock domain. The shift simulation through every chain (``make
+check-scan``) passed on the first outline (README) and was not run on the
+freeze build.
