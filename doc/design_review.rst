@@ -24,7 +24,7 @@ First round
      - fix
      - covered by
    * - R1
-     - The ref_ broadcast was a 4-cycle multicycle with ref_start inside it,
+     - The ``ref_`` broadcast was a 4-cycle multicycle with ref_start inside it,
        so a far partition could read the previous tap's value at one corner
        and not the other while STA passed.
      - serious
@@ -110,7 +110,7 @@ First round
      - A symbol-end mark travels with the broadcast.
      - +test=symbol
    * - L3
-     - The plan gave no slack for samples, car_, cfg_ and dem_ across the
+     - The plan gave no slack for samples, ``car_``, ``cfg_`` and ``dem_`` across the
        strip.
      - minor
      - They are single-cycle and keep about 4 ns of slack after derate and
