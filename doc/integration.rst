@@ -233,8 +233,8 @@ the drops are:
      - 3%
 
 ``make check-ir`` gives an estimate instead, with every signal toggling at
-0.2 of its clock (0.911% VDD for the block in run r10), unless it is given
-the workload's activity file.
+0.2 of its clock (0.911% VDD for the block in run r10), because no make
+target writes the workload's activity yet.
 
 Clocks
 ------
