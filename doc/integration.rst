@@ -312,10 +312,16 @@ apart from the scheduled RAM pins, is 0.673 ns at the slow corner against the
 of its domain, and its insertion is balanced to clk_dsp's (run r07). The
 check above does not measure it.
 
-The RAM clock pins are scheduled early on purpose. The clock schedule note
-(Vilnius-PNC clock schedule) gives every scheduled pin, its plan at each
-corner and its reason, and describes ``make check-schedule`` and how to read
-its report. On the freeze build every pin lands within 0.2 ns of its plan.
+The RAM clock pins are scheduled early on purpose, and a chip-level timer
+will show them as skew. The clock schedule note (Vilnius-PNC clock schedule)
+gives every scheduled pin, its plan at each corner and its reason. ``make
+check-schedule`` writes ``build/checks/skew_schedule.rpt``, with one row for
+each RAM clock pin and corner: the pin's arrival, the mean arrival at the
+registers that drive the RAM's inputs, their difference (the offset), the
+plan, the error and ``within`` or ``OUTSIDE`` the 0.2 ns tolerance. Its last
+line is ``CHECK PASS`` or ``CHECK FAIL``. On the freeze build every pin lands
+within tolerance, the report RAMs at the slow corner nearest its edge
+(0.176 ns).
 
 Port timing
 -----------
