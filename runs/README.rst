@@ -181,6 +181,36 @@ counts need a routed database and are empty until a level routes.
      - 0 after rerouting
      - 0
      - 507,715
+   * - r09 RAM clock branch
+     - 7b229e3
+     - pnc_part
+     - routed, ECO, GDS
+     - +0.052 (sign-off -0.069)
+     - 0
+     - +0.111 (sign-off +0.069)
+     - 0 after rerouting
+     - 0
+     - 439,132
+   * - r09 lane regions, slew limit
+     - dcef82a
+     - pnc_part
+     - routed, ECO, GDS
+     - +0.212 (sign-off +0.085)
+     - 0
+     - +0.109 (sign-off +0.086)
+     - 0 after rerouting
+     - 0
+     - 443,003
+   * - r09 lane regions, slew limit
+     - dcef82a
+     - pnc_top
+     - routed, ECO, GDS
+     - +0.815 (sign-off +0.874)
+     - 0
+     - +0.074 (sign-off +0.098)
+     - 0 after rerouting
+     - 0
+     - 512,348
 
 The bench's mutant and coverage figures are in r05.
 
