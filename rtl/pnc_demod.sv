@@ -205,9 +205,12 @@ module pnc_demod
     logic [EST_W-1:0] line_est_i;
     logic [EST_W-1:0] line_est_q;
 
+    // Both gates also run while rst_n is low. A reset that is already low at
+    // power-up has no falling edge, and the registers behind a stopped gate
+    // would otherwise keep their power-up value in simulation.
     pnc_clk_gate u_sum_gate (
       .clk     (clk),
-      .enable  ((integrate || dem_busy) && access_line == LINE_W'(line)),
+      .enable  (((integrate || dem_busy) && access_line == LINE_W'(line)) || !rst_n),
       .test_en (scan_en),
       .gclk    (sum_clk)
     );
@@ -227,7 +230,7 @@ module pnc_demod
 
     pnc_clk_gate u_est_gate (
       .clk     (clk),
-      .enable  (dem_busy && dem_step == LINE_W'(line)),
+      .enable  ((dem_busy && dem_step == LINE_W'(line)) || !rst_n),
       .test_en (scan_en),
       .gclk    (est_clk)
     );
