@@ -14,9 +14,10 @@ SIM_MODELS := \
   $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: sim-all $(addprefix sim-,$(SIM_RUNS))
+.PHONY: sim-all sim-random $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-random-,$(SIM_RUNS))
 
 sim-all: $(addprefix sim-,$(SIM_RUNS))
+sim-random: $(addprefix sim-random-,$(SIM_RUNS))
 
 # FILE LIST
 # RTL and bench files come from design.json, so the list never falls behind it.
@@ -38,5 +39,25 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/files.f
 	  echo "$*: pass"; \
 	else \
 	  echo "$*: FAIL (exit $$status), see $(SIM_DIR)/$*.log"; \
+	  exit 1; \
+	fi
+
+# RANDOM START
+# The same runs from a power-up state in which the top's registers start at 0 and the partitions' at random.
+# The top's reset synchronizers then start low, so rst_n of the partitions never falls in the first reset,
+# and a partition register that relies on that edge keeps its power-up value.
+SIM_START ?= 1
+
+$(addprefix sim-random-,$(SIM_RUNS)): sim-random-%: $(SIM_DIR)/files.f
+	@poppy sim -f $< -DFUNCTIONAL --timescale 1ns/1ps \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache_random \
+	  --x-initial 0 --two-state=random:$(SIM_START) --two-state-module pnc_part \
+	  --top pnc_tb --seed $(SIM_SEED) \
+	  +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/random_$*.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/random_$*.log)" = "BENCH PASS" ]; then \
+	  echo "random start $(SIM_START), $*: pass"; \
+	else \
+	  echo "random start $(SIM_START), $*: FAIL (exit $$status), see $(SIM_DIR)/random_$*.log"; \
 	  exit 1; \
 	fi
