@@ -38,15 +38,15 @@ module pnc_pos
 
   // MAGNITUDE PIPELINE
 
-  logic [DEM_W-1:0]  abs_i [PARTS];
-  logic [DEM_W-1:0]  abs_q [PARTS];
-  logic              abs_valid [PARTS];
-  logic [LINE_W-1:0] abs_line [PARTS];
-  logic              abs_negative [PARTS];
-  logic [MAG_W-1:0]  mag [PARTS];
-  logic              mag_valid [PARTS];
-  logic [LINE_W-1:0] mag_line [PARTS];
-  logic              mag_negative [PARTS];
+  logic [PARTS-1:0][DEM_W-1:0]       abs_i;
+  logic [PARTS-1:0][DEM_W-1:0]       abs_q;
+  logic [PARTS-1:0]                  abs_valid;
+  logic [PARTS-1:0][LINE_W-1:0]      abs_line;
+  logic [PARTS-1:0]                  abs_negative;
+  logic [PARTS-1:0][MAG_W-1:0]       mag;
+  logic [PARTS-1:0]                  mag_valid;
+  logic [PARTS-1:0][LINE_W-1:0]      mag_line;
+  logic [PARTS-1:0]                  mag_negative;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,16 +84,16 @@ module pnc_pos
   // Lines of one partition arrive in order, so the left neighbour of a new
   // peak is the previous line and its right neighbour is the next one.
 
-  logic [MAG_W-1:0]  previous_mag [PARTS];
-  logic [MAG_W-1:0]  first_mag [PARTS];     // line 0, right neighbour across the boundary
-  logic [MAG_W-1:0]  last_mag [PARTS];      // line 15, left neighbour across the boundary
-  logic [MAG_W-1:0]  peak_mag [PARTS];
-  logic [LINE_W-1:0] peak_line [PARTS];
-  logic              peak_negative [PARTS];
-  logic [MAG_W-1:0]  left_mag [PARTS];
-  logic [MAG_W-1:0]  right_mag [PARTS];
-  logic              right_pending [PARTS];
-  logic              symbol_done;
+  logic [PARTS-1:0][MAG_W-1:0]       previous_mag;
+  logic [PARTS-1:0][MAG_W-1:0]       first_mag;     // line 0, right neighbour across the boundary
+  logic [PARTS-1:0][MAG_W-1:0]       last_mag;      // line 15, left neighbour across the boundary
+  logic [PARTS-1:0][MAG_W-1:0]       peak_mag;
+  logic [PARTS-1:0][LINE_W-1:0]      peak_line;
+  logic [PARTS-1:0]                  peak_negative;
+  logic [PARTS-1:0][MAG_W-1:0]       left_mag;
+  logic [PARTS-1:0][MAG_W-1:0]       right_mag;
+  logic [PARTS-1:0]                  right_pending;
+  logic                              symbol_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

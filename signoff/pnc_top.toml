@@ -35,13 +35,6 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are addressed by word with apb_paddr[11:2], and the widest register takes apb_pwdata[24:0]"
 
-# pnc_pos keeps one register of each kind per partition in unpacked arrays,
-# which the netlist names by element and bit, so the check cannot pair them by
-# name. eqcheck proves the final netlist equal to the RTL (make equiv-top).
-[[retimed]]
-registers = ["u_pos.*"]
-reason = "the per-partition unpacked arrays of pnc_pos are named by element and bit in the netlist and are not paired by name; the final netlist is proved equal to the RTL by the project's equivalence run"
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
