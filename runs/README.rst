@@ -212,6 +212,7 @@ counts need a routed database and are empty until a level routes.
      - 0
      - 512,348
 
-The bench's mutant and coverage figures are in r05.
+The bench's mutant and coverage figures are in r05, and the random-start diagnosis
+and the register names of pnc_pos are in r10.
 
 Sign-off runs are recorded in ``signoff.csv`` once a whole run has been made.
