@@ -191,7 +191,7 @@ First round
      - minor
      - It belongs to the chip, and the integration notes state the assumed
        TopMetal2 pitch (100 um).
-     - ``make check-ir``; run r10
+     - ``make check-ir``; run r11
    * - L15
      - The kit's fast RAM view is characterized at -55 C, not -40 C.
      - minor
@@ -263,7 +263,7 @@ Second round
        gives both the figure and the power activity. Overruns are exercised
        in a run of their own.
      - +test=workload (128 cycles a set, no overrun); +test=overrun; the
-       workload's activity gives the power of run r10
+       workload's activity gives the power of run r11
    * - S6
      - At 64% top utilization the strip would be too low for the report RAMs,
        and the rotated fallback too narrow, while at the drawn column width

@@ -205,7 +205,7 @@ those crossings counts into the block's 3% (2% in a partition, 1% in the
 top). A wider TopMetal2 pitch moves part of that drop into the chip's own
 budget.
 
-With the power of the sustained workload at the typical corner (run r10),
+With the power of the sustained workload at the typical corner (run r11),
 the drops are:
 
 .. list-table::
@@ -233,7 +233,7 @@ the drops are:
      - 3%
 
 ``make check-ir`` gives an estimate instead, with every signal toggling at
-0.2 of its clock (0.911% VDD for the block in run r10), because no make
+0.2 of its clock (0.911% VDD for the block in run r11), because no make
 target writes the workload's activity yet.
 
 Clocks

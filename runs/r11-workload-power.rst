@@ -1,5 +1,5 @@
-r10: power and static drop from the sustained workload
-======================================================
+r11: power and static drop from the sustained workload
+=======================================================
 
 The IR check had taken its power from one toggle rate (0.2 of the clock) on
 every signal, so its figures were estimates. We ran the bench's workload

@@ -41,8 +41,8 @@ otherwise.
 | insertion | 5.1 ns from the port, 2.7 ns from a partition pin | 3.845 ns from the port, 2.386 ns from a partition pin | own check |
 | skew apart from scheduled pins | 0.6 ns in a partition, 0.8 ns across | 0.409 ns in a partition, **0.803 ns across the block** | own check |
 | hold buffers | under 2% of cell area | partition 0.93%, top 1.41%, block 1.03% | own check |
-| static IR drop | 3%: 2% in a partition, 1% in the top | partition 0.078% VDD, top 0.461% VDD, sum 0.539% (TopMetal2 every 100 um, workload power), on the freeze-outline build of commit 5559229 | own check, r10 |
-| power, typical corner | none | 246.0 mW for the block: 54.0 to 54.6 mW a partition, 28.7 mW in the top's own cells, from the workload's activity on the final netlists; the sign-off's workload run gave 247.7 mW at 7d72896 | r10, sign-off |
+| static IR drop | 3%: 2% in a partition, 1% in the top | partition 0.078% VDD, top 0.461% VDD, sum 0.539% (TopMetal2 every 100 um, workload power), on the freeze-outline build of commit 5559229 | own check, r11 |
+| power, typical corner | none | 246.0 mW for the block: 54.0 to 54.6 mW a partition, 28.7 mW in the top's own cells, from the workload's activity on the final netlists; the sign-off's workload run gave 247.7 mW at 7d72896 | r11, sign-off |
 | scan chains | at most 1,500 flops, none across a boundary | 946 (partition), at most 1,218 (top); shift simulation passes | floorplan check, own check |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | floorplan check |
 | sign-off | SIGNOFF PASS at both levels | partition PASS, top FAIL | `runs/signoff/` |
