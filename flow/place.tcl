@@ -13,6 +13,20 @@ set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 # of the bands stay open for the logic that serves all lanes.
 if {$level eq "pnc_part"} {
   source [file join [file dirname [info script]] lane_regions.tcl]
+
+  # The slot counter drives the tap addresses and line selects of all four lanes. Left free it settled beside
+  # the pins at the north end, 1.3 mm from the last lane, so its registers are held in the spine at the middle of
+  # the RAMs' clock pins.
+  set pins_y [lmap ram [get_cells -filter "ref_name == $tap_ram" *] { [[$block findInst [get_full_name $ram]] getBBox] yMax }]
+  set middle [expr {[tcl::mathop::+ {*}$pins_y] / [llength $pins_y]}]
+  set half [expr {round($sequencer_height / 2 * $dbu)}]
+  set ram_west [tcl::mathfunc::min {*}[lmap ram [get_cells -filter "ref_name == $tap_ram" *] { [[$block findInst [get_full_name $ram]] getBBox] xMin }]]
+  set region [odb::dbRegion_create $block sequencer]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [[$block getCoreArea] xMin] [expr {$middle - $half}] $ram_west [expr {$middle + $half}]
+  foreach cell [get_cells -filter "ref_name =~ sg13g2_*df*" u_seq.*] {
+    $region addInst [$block findInst [get_full_name $cell]]
+  }
 }
 
 # GLOBAL PLACEMENT

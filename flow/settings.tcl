@@ -105,6 +105,7 @@ set offset_tolerance 0.2
 
 # PLACEMENT
 set place_density 0.70
+set sequencer_height 200.0                      ;# um of spine that holds the partition's slot counter
 set region_west_share 0.35                     ;# of the RAM width left to shared logic in each lane band
 set region_fanout 40                           ;# nets above this fanout end the walk into a lane's logic
 set setup_uncertainty 0.25
@@ -115,5 +116,5 @@ set worst_paths 10
 set max_data_slew 0.8                          ;# ns, slow corner
 set setup_margin 0.10                          ;# ns, for the step from estimates to extraction
 set hold_margin 0.05                           ;# ns, past the 50 ps uncertainty of the SDC
-set eco_setup_margin 0.05                      ;# ns, the ECO starts from extracted wires
+set eco_setup_margin 0.15                      ;# ns, the sign-off read up to 0.13 ns less setup slack than the ECO (r09)
 set eco_area_per_period 20                    ;# percent of area for 1% of period, the core has room
