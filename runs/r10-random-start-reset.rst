@@ -83,6 +83,24 @@ always start low, so the run does not depend on a lucky draw.
      - 18 of 48 runs fail on each (r08)
      - 24 of 24 items pass
 
+Mutants after the fix
+---------------------
+
+The partition's draw is unchanged, 26 of 30 and 19 of 20 of the control
+draw, and coverage passes at both levels. The top's draw falls from 26 to 25
+of 30 (bar 26)::
+
+    FAIL  mutants      1 of 2 items passed, 1208 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+            note: survivor 32 (all): rtl/pnc_demod.sv:218: u_part1.u_demod.g_line[15].line_q is never reset
+
+Mutant runs start from all ones. Before the fix, the register without its
+reset kept that value behind the closed gate and spoilt a report. With the
+gate open in reset, it loads the sum of a cleared line and a cleared product
+within two clk_dsp edges, and every reset of the specified length gives more
+than two, so no legal reset at the ports can show the lost reset. The miss
+is listed in the pending file with this cause.
+
 Register names in pnc_pos
 -------------------------
 
@@ -124,8 +142,8 @@ Not run
   build, which still has the unpacked arrays.
 - The timing of rst_n into the demodulator's gate enables rests on the
   synthesized partition alone, without layout.
-- The partition's own sign-off and the equivalence runs were not repeated
-  with the demodulator fix.
+- Apart from coverage and mutants, the partition's sign-off was not repeated
+  with the demodulator fix, and neither were the equivalence runs.
 - pnc_lane (err_q) and pnc_part_out (dem_line, dem_i, dem_q) have the same
   pattern of a reset flop behind a gate that is closed in reset. Their
   power-up values are overwritten before they are used, and every run passes
