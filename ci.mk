@@ -23,11 +23,13 @@ route-check-broken: route
 	done
 	! python3 scripts/route_check.py $(BROKEN_ROUTE) signoff/pending
 
-# Whole sign-off of both levels, the partition first, then the project's own checks
+# Whole sign-off of both levels, the partition first, then the project's own checks. A run after a change that
+# moves the recorded figures takes SIGNOFF_FLAGS=--record, and runs/signoff.csv is then committed.
+SIGNOFF_FLAGS ?=
 signoff-part: handoff
-	signoff run signoff/pnc_part.toml
+	signoff run signoff/pnc_part.toml $(SIGNOFF_FLAGS)
 signoff-top: signoff-part
-	signoff run signoff/pnc_top.toml
+	signoff run signoff/pnc_top.toml $(SIGNOFF_FLAGS)
 signoff: signoff-top checks check-scan check-xprop
 	$(MAKE) equiv-part equiv-top
 
