@@ -15,6 +15,8 @@ REFERENCE_NOISE = 3.0
 REFERENCE_PEAK = 1800.0
 LINE_NOISE = 4.0
 COUPLING_TAPS = 4
+ECHO_DELAY = 15
+
 PEN_WIDTH = 1.3
 PEN_PHASE = 0.4
 CHECK = "--check" in sys.argv[1:]
@@ -104,7 +106,7 @@ def pen_schedule(writes, flags, spacing):
 
 
 # SIGNALS
-def make_signals(seed, flags, spacing, schedule, pen_amplitude, positions):
+def make_signals(seed, flags, spacing, schedule, pen_amplitude, positions, echo=0.0):
     noise = Noise(seed)
     count = len(flags)
     times = set_times(flags, spacing)
@@ -119,6 +121,13 @@ def make_signals(seed, flags, spacing, schedule, pen_amplitude, positions):
         source = [noise.uniform(-1, 1) * scale for _ in range(COUPLING_TAPS)]
         common = [noise.uniform(-1, 1) * scale for _ in range(COUPLING_TAPS)]
         coupling.append((source, common))
+
+    # The echo reaches every line ECHO_DELAY sets late, so that the last tap of
+    # each reference is trained to a weight of its own.
+    echoes = []
+    if echo:
+        echoes = [(noise.bit() * noise.uniform(0.6, 1.0) * echo, noise.bit() * noise.uniform(0.6, 1.0) * echo)
+                  for _ in range(model.LINES)]
 
     clean_source = []
     clean_common = []
@@ -158,6 +167,9 @@ def make_signals(seed, flags, spacing, schedule, pen_amplitude, positions):
             for tap in range(COUPLING_TAPS):
                 if index - tap >= 0:
                     value += source[tap] * clean_source[index - tap] + common[tap] * clean_common[index - tap]
+            if echoes and index >= ECHO_DELAY:
+                echo_source, echo_common = echoes[line]
+                value += echo_source * clean_source[index - ECHO_DELAY] + echo_common * clean_common[index - ECHO_DELAY]
             distance = line - position
             pen = 0.0
             if abs(distance) < 3.5:
@@ -291,11 +303,11 @@ def flag_list(count, marks):
     return flags
 
 
-def build(name, seed, count, spacing, writes, marks, pen_amplitude, pen_track, signals=make_signals):
+def build(name, seed, count, spacing, writes, marks, pen_amplitude, pen_track, signals=make_signals, **options):
     flags = flag_list(count, marks)
     schedule = pen_schedule(writes, flags, spacing)
     positions = [pen_track(index, symbol) for index, (_, _, symbol) in enumerate(schedule)]
-    sets, pens, bits = signals(seed, flags, spacing, schedule, pen_amplitude, positions)
+    sets, pens, bits = signals(seed, flags, spacing, schedule, pen_amplitude, positions, **options)
     stream, registers, trace = model.run(writes, sets, flags, spacing)
     config = model.Config(writes)
     symbol_sets = 1 << config.symbol_shift
@@ -325,10 +337,10 @@ def main():
     line = model.FLAG_LINE
 
     stream, _, trace, power = build(
-        "workload", 11, 448, 32,
+        "workload", 71, 448, 32,
         [(model.ADDR_HOP_SEQ, 0x44)],
         [(130, frame), (300, frame)],
-        steady(300.0), stops(60, 60, 47, 19, 56, 56, 2))
+        steady(300.0), stops(60, 60, 46, 19, 56, 56, 2), echo=0.4)
     assert power[-1] < power[0] / 4, "the canceller did not adapt"
     assert [record["hop"] for record in trace if record["symbol_end"]] == [0, 0, 0, 1, 1, 0, 0]
 
@@ -343,20 +355,27 @@ def main():
     assert [record["hop"] for record in trace if record["symbol_end"]] == [0, 1, 1, 2]
 
     # A weak pen in the first two symbols leaves the report sensitive to a
-    # small error in the pen estimate of line 5.
+    # small error in the pen estimate of line 5. The pen stays on line 26 from
+    # the symbol cut by the clk_dsp reset into the first one after it, so that
+    # integrator state kept through the reset would show in that report.
     build(
         "resets", 13, 320, 32,
         [(model.ADDR_CTRL, 0x7)],
         [(40, model.FLAG_RST_AFE), (70, model.FLAG_BAD_ORDER), (100, frame),
          (150, model.FLAG_RST_DSP_BEFORE), (220, model.FLAG_IDLE_BEFORE), (260, frame)],
-        lambda index: 40.0 if index < 150 else 280.0, stops(5, 5, 27, 0))
+        lambda index: 40.0 if index < 128 else 280.0, stops(5, 5, 26, 26, 0))
 
+    # Hop 0 is trained and stays active through three clears: hop 3 alone
+    # (untrained), hop 0 alone and all hops. The pen sits in partition 1 after
+    # the clear of hop 0 and in partition 0 after the full clear, where taps
+    # left over by either clear would cancel noise that the model leaves in.
+    clear_hop = model.FLAG_CLEAR_HOP_BEFORE
     build(
-        "clear", 14, 300, 34,
+        "clear", 14, 320, 34,
         [(model.ADDR_MU_SHIFT, 4)],
-        [(60, frame), (120, model.FLAG_CLEAR_HOP_BEFORE | (2 << 8)),
+        [(100, clear_hop | (3 << 8)), (130, clear_hop | (0 << 8)),
          (200, model.FLAG_CLEAR_BEFORE), (250, frame)],
-        steady(240.0), stops(44, 44, 9, 51))
+        steady(240.0), stops(44, 44, 20, 4, 51))
 
     lifted = lambda index: 0.0 if 256 <= index < 512 else 220.0
     stream, _, _, _ = build(
