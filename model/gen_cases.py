@@ -72,6 +72,8 @@ def set_times(flags, spacing):
             time += model.RESET_WAIT_CYCLES
         if set_flags & model.FLAG_IDLE_BEFORE:
             time += model.IDLE_WAIT_CYCLES
+        if set_flags & model.FLAG_AFE_IDLE_BEFORE:
+            time += model.AFE_IDLE_CYCLES
         if set_flags & model.FLAG_CLEAR_BEFORE:
             time += model.CLEAR_WAIT_CYCLES + 512
         if set_flags & model.FLAG_CLEAR_HOP_BEFORE:
@@ -357,12 +359,14 @@ def main():
     # A weak pen in the first two symbols leaves the report sensitive to a
     # small error in the pen estimate of line 5. The pen stays on line 26 from
     # the symbol cut by the clk_dsp reset into the first one after it, so that
-    # integrator state kept through the reset would show in that report.
+    # integrator state kept through the reset would show in that report. The
+    # front end goes idle after set 213, which ends that symbol.
     build(
         "resets", 13, 320, 32,
         [(model.ADDR_CTRL, 0x7)],
         [(40, model.FLAG_RST_AFE), (70, model.FLAG_BAD_ORDER), (100, frame),
-         (150, model.FLAG_RST_DSP_BEFORE), (220, model.FLAG_IDLE_BEFORE), (260, frame)],
+         (150, model.FLAG_RST_DSP_BEFORE), (214, model.FLAG_AFE_IDLE_BEFORE), (220, model.FLAG_IDLE_BEFORE),
+         (260, frame)],
         lambda index: 40.0 if index < 128 else 280.0, stops(5, 5, 26, 26, 0))
 
     # Hop 0 is trained and stays active through three clears: hop 3 alone

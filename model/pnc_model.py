@@ -50,6 +50,7 @@ FLAG_RST_DSP_BEFORE = 1 << 4
 FLAG_IDLE_BEFORE = 1 << 5
 FLAG_CLEAR_BEFORE = 1 << 6
 FLAG_CLEAR_HOP_BEFORE = 1 << 7
+FLAG_AFE_IDLE_BEFORE = 1 << 10
 
 # SIZES
 LINES = 64
@@ -66,6 +67,7 @@ COUNTER_MAX = (1 << 32) - 1
 RESET_WAIT_CYCLES = 3000 + 1000 + 13 + 1500
 IDLE_WAIT_CYCLES = 2000
 CLEAR_WAIT_CYCLES = 400
+AFE_IDLE_CYCLES = 3000 + 2 * 5
 
 
 # INTEGER HELPERS
@@ -487,6 +489,11 @@ def run(writes, sets, flags, spacing, afe_cycles=4):
             time += RESET_WAIT_CYCLES
         if set_flags & FLAG_IDLE_BEFORE:
             time += IDLE_WAIT_CYCLES
+        if set_flags & FLAG_AFE_IDLE_BEFORE:
+            # every report is written before the first strobe, and the second finds nothing filled
+            block.frame_strobe()
+            block.frame_strobe()
+            time += AFE_IDLE_CYCLES
         if set_flags & FLAG_CLEAR_BEFORE:
             block.clear_taps()
             time += CLEAR_WAIT_CYCLES + 512

@@ -137,6 +137,30 @@ def test_first_update():
     assert [record["update"] for record in trace].index(True) == 16
 
 
+def test_overfull_buffer():
+    buffers = model.ReportBuffers()
+    for word in range(model.BUFFER_WORDS + 2):
+        buffers.write(word)
+    assert buffers.truncations == 1
+    buffers.frame()
+    assert buffers.stream == list(range(model.BUFFER_WORDS))
+    buffers.write(7)
+    buffers.frame()
+    assert buffers.stream[-1] == 7 and buffers.truncations == 1
+
+
+def test_idle_front_end():
+    # The symbol ends at set 63. The first strobe of the idle sends its word,
+    # the second finds nothing, and the hop steps once at set 64.
+    flags = [0] * 130
+    flags[64] = model.FLAG_AFE_IDLE_BEFORE
+    silent = [([0] * 64, 0)] * 130
+    stream, registers, trace = model.run([(model.ADDR_THRESH, 0)], silent, flags, 32)
+    assert len(stream) == 2
+    assert [record["hop"] for record in trace][62:66] == [0, 0, 1, 1]
+    assert registers["FRAME_DROPS"] == 0
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0

@@ -12,6 +12,7 @@ module pnc_tb;
   localparam int FLAG_IDLE_BEFORE = 5;
   localparam int FLAG_CLEAR_BEFORE = 6;
   localparam int FLAG_CLEAR_HOP_BEFORE = 7;
+  localparam int FLAG_AFE_IDLE_BEFORE = 10;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -20,6 +21,7 @@ module pnc_tb;
   localparam logic [11:0] ADDR_EPS = 12'h00C;
   localparam logic [11:0] ADDR_HOP_SEQ = 12'h014;
   localparam logic [11:0] ADDR_HOP_LINE = 12'h018;
+  localparam logic [11:0] ADDR_SYMBOL = 12'h010;
   localparam logic [11:0] ADDR_THRESH = 12'h030;
   localparam logic [11:0] ADDR_CMD = 12'h040;
   localparam logic [11:0] ADDR_STATUS = 12'h044;
@@ -43,6 +45,7 @@ module pnc_tb;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_META = 256;
   localparam int MAX_ERRORS_SHOWN = 20;
+  localparam int BUFFER_WORDS = 256;
 
   // CLOCKS
   // Every delay in the bench is a constant, which lets the simulator leave
@@ -157,6 +160,7 @@ module pnc_tb;
   bit afe_stop_run = 1'b0;
   bit afe_stopped = 1'b0;
   int afe_stops = 0;
+  bit overfull_run = 1'b0;
 
   // REPORT STREAM
   logic [31:0] words [MAX_WORDS];
@@ -658,6 +662,38 @@ module pnc_tb;
     end
   endtask
 
+  // The front end goes idle after a set that ends a symbol, with clk_afe
+  // stopped in the clock-stop run. The first frame strobe must send that
+  // report at once, and the second, with nothing filled, must send nothing.
+  task automatic idle_front_end(input int n);
+    logic [31:0] count;
+    int words_before;
+    int words_after;
+    words_before = word_count;
+    dsp_wait(1000);
+    if (afe_stopped) begin
+      apb_read(ADDR_SETS, count);
+      if (count !== 32'(expected_sets))
+        error($sformatf("clk_afe stopped after set %0d: SETS is %0d, expected %0d", n - 1, count, expected_sets));
+    end
+    pulse_frame();
+    dsp_wait(1000);
+    words_after = word_count;
+    if (words_after == words_before)
+      error($sformatf("front end idle after set %0d: no report sent at the next disp_frame", n - 1));
+    else if (!word_last[words_after - 1])
+      error("front end idle: the last word sent has no rpt_last");
+    pulse_frame();
+    dsp_wait(1000);
+    if (word_count != words_after)
+      error($sformatf("front end idle: a disp_frame with nothing filled sent %0d words", word_count - words_after));
+    expect_reg(ADDR_FRAME_DROPS, 32'h0, "FRAME_DROPS with the front end idle");
+    note($sformatf("front end idle after set %0d: %0d words sent, clk_afe %s", n - 1,
+                   words_after - words_before, afe_stopped ? "stopped" : "running"));
+    if (afe_stopped)
+      restart_afe_clock();
+  endtask
+
   // One set of the case: the actions before it, 16 lines, then idle cycles
   // up to its spacing. Line c is driven on the falling edge before the
   // rising edge that samples it.
@@ -669,12 +705,15 @@ module pnc_tb;
         rst_dsp_before(n);
       if (set_flags[FLAG_IDLE_BEFORE])
         dsp_wait(2000);
+      if (set_flags[FLAG_AFE_IDLE_BEFORE])
+        idle_front_end(n);
       if (set_flags[FLAG_CLEAR_BEFORE])
         clear_taps(32'h1);
       if (set_flags[FLAG_CLEAR_HOP_BEFORE])
         clear_taps(32'h3 | (32'(set_flags[9:8]) << 4));
     end
-    stop_after = afe_stop_run && n + 1 < set_count && flags[n + 1][FLAG_RST_DSP_BEFORE];
+    stop_after = afe_stop_run && n + 1 < set_count &&
+                 (flags[n + 1][FLAG_RST_DSP_BEFORE] || flags[n + 1][FLAG_AFE_IDLE_BEFORE]);
 
     for (int c = first_line; c < set_spacing; c++) begin
       @(negedge afe_free);
@@ -927,40 +966,72 @@ module pnc_tb;
     expect_reg(ADDR_FRAME_DROPS, 32'd2, "FRAME_DROPS after the stall");
     expect_reg(ADDR_OVERRUNS, 32'd0, "OVERRUNS after the stall");
     expect_reg(ADDR_TRUNCATIONS, 32'd0, "TRUNCATIONS after the stall");
+    if (overfull_run)
+      overfull_frame(276);
+  endtask
+
+  // OVERFULL FRAME
+  // With no frame strobe for 258 symbols of 64 sets, the fill buffer must
+  // stop at 256 words, count one truncation, and send exactly those words
+  // at the next strobe, with rpt_last on the last. The words follow from no
+  // case, so only their count and framing are checked. The fill takes about
+  // 17 ms of simulated time, so it is left out once the run has failed.
+  task automatic overfull_frame(input int first);
+    int words_before;
+    int sent;
+    int offered;
+    if (errors != 0) begin
+      note("overfull frame left out, the run has already failed");
+      return;
+    end
+    expect_reg(ADDR_SYMBOL, 32'h0, "SYMBOL before the overfull frame");
+    words_before = word_count;
+    offered = (BUFFER_WORDS + 3) * 64;
+    play(first, offered, spacing, 32'h0);
+    dsp_wait(600);
+    if (word_count != words_before)
+      error($sformatf("%0d report words sent with no frame strobe", word_count - words_before));
+    expect_reg(ADDR_TRUNCATIONS, 32'd1, "TRUNCATIONS after an overfull buffer");
+    expect_reg(ADDR_FRAME_DROPS, 32'd2, "FRAME_DROPS after an overfull buffer");
+
+    pulse_frame();
+    dsp_wait(2000);
+    sent = word_count - words_before;
+    if (sent != BUFFER_WORDS)
+      error($sformatf("overfull buffer sent %0d words, expected %0d", sent, BUFFER_WORDS));
+    for (int i = words_before; i < word_count && i < MAX_WORDS; i++)
+      if (word_last[i] != (i == word_count - 1))
+        error($sformatf("overfull buffer: word %0d of %0d has rpt_last %0d", i - words_before, sent, word_last[i]));
+    expect_reg(ADDR_TRUNCATIONS, 32'd1, "TRUNCATIONS after the overfull buffer was sent");
+    note($sformatf("overfull buffer: %0d sets offered, %0d words sent", offered, sent));
   endtask
 
   // RUN: CLOCK STOP
-  // The resets case is played with clk_afe stopped from the edge that samples
-  // line 15 of the set before the clk_dsp reset until shortly before the next
-  // set. The model does not see the stop, so the reports still compare. The
-  // run ends at the case's idle gap, after the first report that follows the
-  // reset.
+  // The resets case is played with clk_afe stopped twice, each time from the
+  // edge that samples line 15 of a set: before the clk_dsp reset, until
+  // shortly before the next set, and while the front end is idle after a
+  // report, over two frame strobes. The model does not see the stops, so the
+  // reports still compare.
   task automatic run_afestop();
-    logic [31:0] count_sets, count_overruns, count_discards;
-    int last;
+    int expected_stops;
     load_case("resets");
     if (set_count == 0)
       return;
-    last = 0;
+    expected_stops = 0;
     for (int n = 1; n < set_count; n++)
-      if (flags[n][FLAG_IDLE_BEFORE] && last == 0)
-        last = n;
-    if (last == 0 || report_count < 3)
+      if (flags[n][FLAG_RST_DSP_BEFORE] || flags[n][FLAG_AFE_IDLE_BEFORE])
+        expected_stops++;
+    if (expected_stops != 2)
       error("afestop: the resets case is not as the run assumes");
     afe_stop_run = 1'b1;
     ready_mode = 1;
     start_up(1'b1);
-    play(0, last, spacing, 32'hFFFF_FFFF);
+    play(0, set_count, spacing, 32'hFFFF_FFFF);
     finish_case();
-    if (afe_stops != 1)
-      error($sformatf("clk_afe was stopped %0d times, expected once", afe_stops));
-    if (word_count != 3)
-      error($sformatf("afestop: %0d report words, expected the first 3 of the case", word_count));
-    check_words((word_count < 3) ? word_count : 3);
-    read_counters(count_sets, count_overruns, count_discards);
-    if (count_sets !== 32'(expected_sets) || count_overruns !== 0 || count_discards !== 0)
-      error($sformatf("afestop: SETS %0d OVERRUNS %0d DISCARDS %0d, expected %0d 0 0",
-                      count_sets, count_overruns, count_discards, expected_sets));
+    if (afe_stops != expected_stops)
+      error($sformatf("clk_afe was stopped %0d times, expected %0d", afe_stops, expected_stops));
+    check_all_words();
+    check_regs();
   endtask
 
   // RUN: RESETS IN MID-TRAFFIC
@@ -1449,6 +1520,7 @@ module pnc_tb;
       random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
     if (!$value$plusargs("period_ns=%f", period_ns) || period_ns < 1.0)
       period_ns = 8.0;
+    overfull_run = $test$plusargs("overfull");
     period_eighths = int'(period_ns * 8.0);
     period_ns = real'(period_eighths) / 8.0;
     void'(rand32());
@@ -1458,7 +1530,7 @@ module pnc_tb;
     start_clocks(afe_phase, pclk_phase);
 
     // WATCHDOG
-    watchdog_us = int'(100.0 * period_ns) + 1;
+    watchdog_us = int'((overfull_run ? 2400.0 : 100.0) * period_ns) + 1;
     fork
       begin
         repeat (watchdog_us) #1000.0;
