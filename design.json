@@ -19,7 +19,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=hop", "+test=resets", "+test=clear", "+test=symbol", "+test=overrun", "+test=stall", "+test=afestop", "+test=rstmid", "+test=rstmin", "+test=cfgreset", "+test=stress"]
+    "plusargs": ["+test=workload", "+test=hop", "+test=resets", "+test=clear", "+test=symbol", "+test=overrun", "+test=stall +overfull", "+test=afestop", "+test=rstmid", "+test=rstmin", "+test=cfgreset", "+test=stress"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pnc_model.py",

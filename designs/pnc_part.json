@@ -13,7 +13,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload", "+test=hop", "+test=resets", "+test=clear", "+test=symbol", "+test=overrun", "+test=stall", "+test=afestop", "+test=rstmid", "+test=rstmin", "+test=cfgreset"]
+    "plusargs": ["+test=workload", "+test=hop", "+test=resets", "+test=clear", "+test=symbol", "+test=overrun", "+test=stall", "+test=afestop", "+test=rstmid", "+test=rstmin", "+test=cfgreset", "+test=stress"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pnc_model.py",
