@@ -2,7 +2,10 @@ SIM_DIR ?= build/sim
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 8
 SIM_THREADS ?= 1
-SIM_RUNS := workload hop resets clear symbol overrun stall afestop rstmid rstmin cfgreset
+SIM_RUNS := workload hop resets clear symbol overrun stall afestop rstmid rstmin cfgreset stress
+
+# The top's stall run also fills one buffer past 256 words (about 17 ms simulated)
+SIM_ARGS_stall := +overfull
 
 # KIT MODELS
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -33,7 +36,7 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/files.f
 	@poppy sim -f $< -DFUNCTIONAL --timescale 1ns/1ps \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
 	  --top pnc_tb --seed $(SIM_SEED) \
-	  +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$*.log 2>&1; \
+	  +test=$* $(SIM_ARGS_$*) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/$*.log)" = "BENCH PASS" ]; then \
 	  echo "$*: pass"; \
