@@ -379,7 +379,7 @@ def main():
         [(model.ADDR_MU_SHIFT, 4)],
         [(100, clear_hop | (3 << 8)), (130, clear_hop | (0 << 8)),
          (200, model.FLAG_CLEAR_BEFORE), (250, frame)],
-        steady(240.0), stops(44, 44, 20, 4, 51))
+        steady(240.0), stops(44, 44, 20, 4, 9))
 
     lifted = lambda index: 0.0 if 256 <= index < 512 else 220.0
     stream, _, _, _ = build(
