@@ -56,9 +56,8 @@ First round
      - Swap at the first report boundary after the strobe and only when the
        read side is free, otherwise drop and count the new frame. Stop at 256
        words and count the truncation. Every frame ends with rpt_last.
-     - +test=stall for the stalled swap; no run fills a frame past 256
-       words, so truncation is not covered (a surviving mutant of
-       TRUNCATIONS, run r05)
+     - +test=stall for the stalled swap; +test=stall with +overfull fills
+       a frame past 256 words and checks the truncation flag and count
    * - R5
      - presetn alone during a register transfer cleared the request 100 ps
        before the destination edge, so the destination could load a torn
@@ -131,7 +130,8 @@ First round
      - minor
      - They are chosen so that a 60 Hz frame fits in 256 words (interface
        note, Position and report words).
-     - the interface note's derivation; no run fills a whole frame
+     - the interface note's derivation; +test=stall with +overfull fills a
+       whole frame
    * - L6
      - disp_line and disp_frame had no minimum width, so a short strobe
        could fall between synchronizer edges.
@@ -234,7 +234,8 @@ Second round
      - A report boundary is any cycle with no report write, a swap needs a
        word in the fill buffer, and a read side with nothing to send is
        free.
-     - +test=afestop (the last reports leave after clk_afe stops);
+     - +test=afestop (the last reports leave at the next disp_frame after
+       clk_afe stops, and reporting resumes after it restarts);
        +test=stall (a frame strobe with nothing filled)
    * - S3
      - After presetn alone the registers read their reset values while the
