@@ -79,6 +79,7 @@ $(call view_files,$(1)) &: $(BUILD)/$(1)/stamps/views.sum
 endef
 $(foreach level,pnc_part pnc_top,$(eval $(call views,$(level))))
 $(PART)/views/pnc_part.gds: $(PART)/final/final.gds
+	mkdir -p $(@D)
 	cp $< $@
 
 # GDS
