@@ -21,6 +21,14 @@ if {[llength $parts] != 4} {
   error "[llength $parts] partition instances, not 4"
 }
 
+# PARASITICS
+# They are read ahead of the constraints, as the sign-off does, so that the mean arrival behind each port budget
+# is taken with the extracted clock wires.
+read_spef $::env(SPEF_TOP)
+foreach part $parts {
+  read_spef -path $part $::env(SPEF_PART)
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc constraints/pnc_top.$mode.sdc
@@ -33,12 +41,6 @@ if {$mode eq "func"} {
   set broadcast_pins [get_pins {u_part*/ref_x[*] u_part*/ref_gx[*] u_part*/ref_tap[*] u_part*/ref_hop[*] u_part*/ref_update_en}]
   set_multicycle_path 4 -setup -from $broadcast -through $broadcast_pins
   set_multicycle_path 3 -hold -from $broadcast -through $broadcast_pins
-}
-
-# PARASITICS
-read_spef $::env(SPEF_TOP)
-foreach part $parts {
-  read_spef -path $part $::env(SPEF_PART)
 }
 
 # RESULTS
