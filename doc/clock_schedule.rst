@@ -170,3 +170,40 @@ The last line is ``CHECK PASS`` or ``CHECK FAIL`` with the first miss. The
 check also fails when a table is missing or a session left parasitic nodes
 unread. ``make check-schedule-broken`` moves the first tap RAM of the
 partition onto a register leaf and must fail.
+
+Insertion budget
+----------------
+
+The partition's clock pin feeds two branches. The RAM branch is built by the
+clock-tree stage itself: a tap (sg13g2_buf_8) at the pin, one sg13g2_buf_16
+at the middle of the spine, and one sg13g2_buf_8 drop in the spine level with
+each RAM's clock pins. The register tree hangs behind a line of sg13g2_buf_4
+stages at the pin, and the stage count is trimmed until the mean offset meets
+the slow figure. The offset therefore costs the registers nothing beyond what
+the RAM branch itself takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the budget, slow corner
+     - figure
+   * - pin to the RAM clock pins
+     - 0.71 to 0.73 ns
+   * - planned offset
+     - 1.30 ns (measured 1.44 to 1.48 ns)
+   * - register line and tree, pin to registers
+     - 2.08 to 2.32 ns, with three line stages
+   * - limit from the pin
+     - 2.7 ns, so 0.38 ns remain
+
+At the fast corner the RAMs are reached at 0.28 to 0.30 ns and the registers
+at 0.84 to 0.94 ns. The figures come from ``make check-insertion`` and
+``make check-schedule`` on the routed partition of commit 9ac5c8f. The tree
+builder's own branch, used before (run r09), ran six levels deep through the
+middle of the RAMs, reached them at 1.19 ns and needed six line stages, so the
+registers came to 2.74 ns.
+
+At the top the report RAMs keep a branch built by the tree builder, since the
+top's register tree is deeper than the offset needs. The stages go ahead of
+that branch instead, and the report RAMs stand at -1.41 ns slow and -0.55 ns
+fast against their drivers.
