@@ -211,8 +211,29 @@ counts need a routed database and are empty until a level routes.
      - 0 after rerouting
      - 0
      - 512,348
+   * - r12 release run
+     - dbef9aa
+     - pnc_part
+     - routed, ECO, GDS; whole sign-off PASS
+     - +0.135 (sign-off +0.077)
+     - 0
+     - +0.094 (sign-off +0.031)
+     - 0 after rerouting
+     - 0
+     - 444,385
+   * - r12 release run
+     - dbef9aa
+     - pnc_top
+     - routed, ECO, GDS; whole sign-off OPEN (mutants)
+     - +0.556 (sign-off +0.634)
+     - 0
+     - +0.078 (sign-off +0.088)
+     - 0 after rerouting
+     - 0
+     - 512,891
 
 The bench's mutant and coverage figures are in r05, and the random-start diagnosis
 and the register names of pnc_pos are in r10.
 
-Sign-off runs are recorded in ``signoff.csv`` once a whole run has been made.
+Sign-off runs are recorded in ``signoff.csv`` once a whole run has been made; the
+release run r12 wrote the present figures.
