@@ -12,7 +12,10 @@ The block is not signed off. The open items and their figures are in the
 README and ``signoff/pending``. Unless a line says otherwise, the figures
 below come from the build of commit 5559229 on the outline derived at RTL
 freeze (the specification, Outline at RTL freeze), which we call the freeze
-build here, and each names the make target or run that gave it. On that
+build here, and each names the make target or run that gave it. The release
+run of 1.0 (run r12, commit dbef9aa) has the same outline, and its sign-off
+and check figures are in the README; the figures here were not taken again
+from it. On that
 build the block is 3,580.8 x 1,790.4 um (6.411 mm2), and the partitions are
 813.6 x 1,627.2 um at x = 206.4, 1,060.0, 1,913.6 and 2,767.2 um along the
 south edge.
