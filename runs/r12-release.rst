@@ -70,8 +70,9 @@ budget counts from the mean arrival over every register, the partitions'
 included, so it differs from the top's own sign-off, which gives the top's
 shift hold at the fast corner +0.135 ns.
 
-``signoff run --release`` was run on the partition from the same checkout
-after the release run (see the README's release section). It was not run on
-the top, which has an open item and cannot pass it. CI (``.ci/run`` from a
+``signoff run --release`` on the partition from the same checkout, after the
+release run, gave ``SIGNOFF PASS pnc_part: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``. It was not run on the top, which has an open item
+and cannot pass it. CI (``.ci/run`` from a
 clean clone with an empty HOME) passed at 9318543 (27.8 minutes) and at
 5f16343 (35.2 minutes, with the release run beside it).

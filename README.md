@@ -103,7 +103,7 @@ f8d59f5c...).
 Own checks of the release run: skew schedule, insertion and skew, hold
 buffers, flat timing, static IR drop, scan shift and four-state all give
 CHECK PASS, and both levels' final netlists are equivalent to the RTL.
-`signoff run --release` on the partition is given in r12. It was not run on the top, which has an open item.
+`signoff run --release` on the partition, from the same checkout, gives `SIGNOFF PASS pnc_part: 30 passed`. It was not run on the top, which has an open item and cannot pass it.
 
 ## Using it
 
