@@ -494,9 +494,14 @@ offered while either side of the FIFOs is in reset or flush are ignored, and
 the first set accepted afterwards is the first whose line 0 is sampled after
 the flush ends.
 
-While presetn is low apb_pready is low. An access in the first pclk cycle
-after presetn releases completes normally, with up to two more wait states
-while the release passes the reset synchronizer. An access to clk_dsp state
+While presetn is low apb_pready is low. The release passes a two-stage
+synchronizer and reaches the registers on the second rising pclk edge after
+presetn rises. An access whose setup phase ends on the first of these edges
+therefore completes normally with exactly one wait state more than usual, and
+an access that starts later sees no delay. This holds when presetn rises at
+least the synchronizer's recovery time ahead of that edge, as from a reset
+controller in the pclk domain. A release inside that window can delay the
+registers, and that access, by one more pclk cycle. An access to clk_dsp state
 ends with PSLVERR until the release of rst_dsp_n has passed both
 synchronizers, at most 2 clk_dsp and 3 pclk cycles after it. While rst_dsp_n is low, and for
 the 512 cycles of the clear that follows, sets are dropped; sets beginning
