@@ -9,16 +9,16 @@ interface) and its clocking, timing plan and floorplan in the specification
 beyond them.
 
 The block is not signed off. The open items and their figures are in the
-README and ``signoff/pending``. Unless a line says otherwise, the figures
-below come from the build of commit 5559229 on the outline derived at RTL
-freeze (the specification, Outline at RTL freeze), which we call the freeze
-build here, and each names the make target or run that gave it. The release
-run of 1.0 (run r12, commit dbef9aa) has the same outline, and its sign-off
-and check figures are in the README; the figures here were not taken again
-from it. On that
-build the block is 3,580.8 x 1,790.4 um (6.411 mm2), and the partitions are
-813.6 x 1,627.2 um at x = 206.4, 1,060.0, 1,913.6 and 2,767.2 um along the
-south edge.
+README and ``signoff/pending``. The figures below come from the release run
+of 1.0 (run r12, commit dbef9aa), one ``make signoff`` from a clean checkout
+on the outline derived at RTL freeze (the specification, Outline at RTL
+freeze), and each names the make target or report that gave it. In that run
+the partition gives SIGNOFF PASS and the top SIGNOFF OPEN on its mutant bar.
+A few figures were not measured in that run, and their lines say which build
+or run they come from. The block is 3,580.8 x 1,790.4 um (6.411 mm2), and
+the partitions are 813.6 x 1,627.2 um at x = 206.4, 1,060.0, 1,913.6 and
+2,767.2 um along the south edge (the top's routed DEF and the sign-off's
+figures).
 
 Hand-off views
 --------------
@@ -92,7 +92,7 @@ copy counts from the register that the sign-off picks at its corner, so each
 corner has a copy of its own. Two registers of the same clock arrival on
 different branches of the tree share a different part of it with the
 capturing flops, and in the top's shift mode such a choice moved the worst
-slack by 0.2 ns.
+slack by 0.2 ns on the build of commit 5559229.
 
 ``make handoff`` then reads each copy in plain OpenSTA (``sta``) with the
 hand-off netlist, Liberty and SPEF of its corner, at the slow and the fast
@@ -100,9 +100,9 @@ corner. The committed constraints are timed as the sign-off times them, in
 OpenROAD on the DEF with the parasitics read first. The rule fails where a
 copy still needs the sign-off command's procedures, where reading it gives
 other warnings than the committed constraints give, or where the worst setup
-or hold slack of the two parts by more than 0.01 ns. Its table is
-``build/handoff/timing.rpt``. On the freeze build every case agrees to
-within 0.1 ps:
+or hold slack of the two differs by more than 0.01 ns. Its table is
+``build/handoff/timing.rpt``. In the release run every case agrees to within
+0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -113,28 +113,29 @@ within 0.1 ps:
      - setup, fast (ns)
      - hold, fast (ns)
    * - pnc_part, func
-     - 0.085
-     - 0.271
-     - 1.821
-     - 0.083
+     - 0.144
+     - 0.206
+     - 1.825
+     - 0.061
    * - pnc_part, shift
-     - 5.029
-     - 0.271
-     - 6.621
-     - 0.083
+     - 4.944
+     - 0.206
+     - 6.625
+     - 0.061
    * - pnc_top, func
-     - 0.379
-     - 0.417
-     - 2.696
-     - 0.093
+     - 0.618
+     - 0.392
+     - 2.732
+     - 0.089
    * - pnc_top, shift
-     - 2.917
-     - 0.227
-     - 7.152
-     - 0.092
+     - 3.227
+     - 0.174
+     - 7.188
+     - 0.061
 
-A copy with one input budget raised by 1 ns, and a copy that sources the
-sign-off command's procedures, both failed the comparison.
+On the build of commit 5559229, a copy with one input budget raised by 1 ns
+and a copy that sources the sign-off command's procedures both failed the
+comparison. The release run did not repeat these two cases.
 
 The top's functional constraints give 40 warnings in plain OpenSTA, the
 committed file and its copies alike: ``u_partK/ref_tap[4:0]`` are not valid
