@@ -147,8 +147,11 @@ Placement and pins
 ------------------
 
 Every signal pin is on the north or the south edge, on Metal2, except the
-scan ports, which are on Metal4. Positions are from the west edge of the
-block.
+scan ports, which are on Metal4. The pin placer puts each interface anywhere
+inside its region of the edge, so the positions below are those of the
+release run's routed top (``build/pnc_top/final/final.def``), and the
+hand-off LEF of a build gives them exactly. Positions are from the west edge
+of the block.
 
 .. list-table::
    :header-rows: 1
@@ -156,15 +159,15 @@ block.
    * - ports
      - edge
      - x (um)
-   * - afe_s3 to afe_s0, afe_ref
+   * - afe_ref, afe_s0 to afe_s3
      - south
-     - 44 to 133
-   * - clk_afe, rst_afe_n
+     - 50 to 138
+   * - rst_afe_n, clk_afe
      - south
-     - 155.5 and 156.5
+     - 139.2 and 140.2
    * - presetn, rst_dsp_n, scan_clk, pclk, clk_dsp
      - north
-     - 150 to 154
+     - 147 to 151
    * - ``apb_``
      - north
      - 167 to 244
@@ -174,9 +177,9 @@ block.
    * - disp_frame, disp_line
      - north
      - 245 and 246
-   * - rpt_last, rpt_ready, rpt_valid, rpt_data
+   * - rpt_data, rpt_valid, rpt_ready, rpt_last
      - north
-     - 3,052 to 3,084
+     - 3,051 to 3,084
 
 The front-end ports stand at the foot of the west column, beside the
 capture registers and FIFOs. The APB port, the clocks and the display strobes
@@ -185,7 +188,8 @@ and the report stream stands above the report RAMs.
 
 The partitions are placed by the top and are not seen by the chip. Their
 pins are on the north edge at the west end, 2 to 122 um from the partition's
-west edge, on Metal2 and, for ``ref_`` and ``cfg_``, Metal4. The top's interface
+west edge, on Metal2 and, for clk, rst_n, the scan ports and ``dem_``, Metal4
+(``build/pnc_part/final/final.def``). The top's interface
 registers for each partition sit above its pins.
 
 Power
