@@ -202,9 +202,11 @@ pitch (813.6 um plus the 40 um channel) is 20 strap pitches, so the top's
 straps lie exactly on the partitions' and every strap runs the full height of
 the block. Metal5 straps of 2 um on a 20 um pitch join the RAMs' Metal4
 supply pins to TopMetal1, and Metal1 rails follow the cell rows. TopMetal2 is
-left free for the chip. On the freeze build the floorplan check (``make
-check-floorplan``) finds 168 TopMetal1 straps in the top, none short of the
-full height, and all 152 partition supply pins under the top's straps.
+left free for the chip. On the build of commit 5559229 the floorplan check
+(``make check-floorplan``) finds 168 TopMetal1 straps in the top, none short
+of the full height, and all 152 partition supply pins under the top's straps.
+``make signoff`` does not run the floorplan check, so the release run has no
+such figures. Its sign-off passed the grid check at both levels.
 
 The chip must feed every TopMetal1 strap from TopMetal2 straps that cross
 it. The IR figures assume TopMetal2 straps every 100 um along the block's
@@ -213,8 +215,8 @@ those crossings counts into the block's 3% (2% in a partition, 1% in the
 top). A wider TopMetal2 pitch moves part of that drop into the chip's own
 budget.
 
-With the power of the sustained workload at the typical corner (run r11),
-the drops are:
+With the power of the sustained workload at the typical corner (run r11, on
+the build of commit 5559229), the drops are:
 
 .. list-table::
    :header-rows: 1
@@ -240,9 +242,13 @@ the drops are:
      - 0.380%
      - 3%
 
-``make check-ir`` gives an estimate instead, with every signal toggling at
-0.2 of its clock (0.911% VDD for the block in run r11), because no make
-target writes the workload's activity yet.
+No make target writes the workload's activity yet, so ``make check-ir``
+gives an estimate instead, with every signal toggling at 0.2 of its clock.
+In the release run (``build/checks/ir_drop.rpt``) it gives 0.307% VDD in the
+partition at 68.9 mW, 0.251% VDD in the top at 53.6 mW and 0.558% VDD for
+the block, against 0.911% VDD for the block in run r11. The sign-off's own
+workload run in the release run gives 55.1 mW for each partition and
+248.9 mW for the block.
 
 Clocks
 ------
