@@ -257,7 +257,8 @@ The four clocks enter at the ports above, clk_afe at the south edge and the
 others at the northwest corner. Each clock tree is built inside the block,
 so the chip delivers the clock to the port with its own insertion only. The
 figures are clock arrivals at the registers, from the port (``make
-check-insertion``, freeze build):
+check-insertion``, ``build/checks/clock_insertion.rpt``, and for the
+partitions' clock pins the arrival tables of ``build/checks/clock/``):
 
 .. list-table::
    :header-rows: 1
@@ -267,33 +268,32 @@ check-insertion``, freeze build):
      - fast (ns)
      - limit (ns)
    * - clk_dsp, the top's registers
-     - 4.432 to 4.703
-     - 1.800 to 1.902
+     - 3.411 to 3.659
+     - 1.425 to 1.501
      - 5.1
    * - clk_dsp, the partitions' registers
-     - 4.030 to 4.374
-     - 1.666 to 1.786
+     - 3.247 to 3.508
+     - 1.331 to 1.452
      - 5.1
    * - clk_dsp, at the partitions' clock pins
-     - 1.530 to 1.635
-     - 0.606 to 0.654
+     - 1.172 to 1.192
+     - 0.496 to 0.510
      - 
    * - clk_dsp, from a partition's clock pin
-     - 2.500 to 2.738
-     - 1.060 to 1.133
+     - 2.075 to 2.316
+     - 0.835 to 0.942
      - 2.7
    * - clk_afe, capture registers and FIFO write sides
-     - 1.220 to 1.269
-     - 0.487 to 0.504
+     - 1.179 to 1.221
+     - 0.471 to 0.490
      - 1.5
    * - pclk
-     - 0.740 to 0.750
-     - 0.300 to 0.306
+     - 0.755 to 0.774
+     - 0.305 to 0.313
      - 5.1
 
 The port budgets of each clock count from the mean arrival at its registers
-(``make handoff``, freeze build, as written at the head of each hand-off
-SDC):
+(``make handoff``, as written at the head of each hand-off SDC):
 
 .. list-table::
    :header-rows: 1
@@ -303,28 +303,32 @@ SDC):
      - typ (ns)
      - fast (ns)
    * - clk_dsp, pnc_top
-     - 4.597
-     - 2.843
-     - 1.859
+     - 3.546
+     - 2.214
+     - 1.469
    * - pclk, pnc_top
-     - 0.746
-     - 0.463
-     - 0.302
+     - 0.766
+     - 0.474
+     - 0.308
    * - scan_clk in shift mode, pnc_top
-     - 6.391
-     - 3.840
-     - 2.416
+     - 3.737
+     - 2.313
+     - 1.533
    * - clk_dsp or scan_clk, pnc_part, from its clock pin
-     - 2.654
-     - 1.654
-     - 1.100
+     - 2.199
+     - 1.364
+     - 0.895
 
-The partition's tree from its clock pin misses its 2.7 ns limit by 0.038 ns
-at the slow corner on this outline, as in run r08. Skew across the block,
-apart from the scheduled RAM pins, is 0.673 ns at the slow corner against the
-0.8 ns limit. scan_clk reaches every flop in shift mode through the root mux
-of its domain, and its insertion is balanced to clk_dsp's (run r07). The
-check above does not measure it.
+The partition's tree from its clock pin stays 0.384 ns inside its 2.7 ns
+limit at the slow corner (the clock schedule note, Insertion budget). Skew
+across the block, apart from the scheduled RAM pins, is 0.412 ns at the slow
+corner and 0.170 ns at the fast corner against the 0.8 ns limit, and 0.240 ns
+inside a partition against 0.6 ns. scan_clk reaches every flop in shift mode
+through the root mux of its domain, and the clock-tree stage balances the
+clk_afe and pclk trees to clk_dsp's in shift mode (run r07). In the release
+run its log (``build/pnc_top/logs/cts.log``) ends at 3.887 ns for clk_afe and
+3.783 ns for pclk against 3.834 ns for clk_dsp, estimated before routing.
+The insertion check does not measure scan_clk.
 
 The RAM clock pins are scheduled early on purpose, and a chip-level timer
 will show them as skew. The clock schedule note (Vilnius-PNC clock schedule)
@@ -333,9 +337,9 @@ check-schedule`` writes ``build/checks/skew_schedule.rpt``, with one row for
 each RAM clock pin and corner: the pin's arrival, the mean arrival at the
 registers that drive the RAM's inputs, their difference (the offset), the
 plan, the error and ``within`` or ``OUTSIDE`` the 0.2 ns tolerance. Its last
-line is ``CHECK PASS`` or ``CHECK FAIL``. On the freeze build every pin lands
-within tolerance, the report RAMs at the slow corner nearest its edge
-(0.176 ns).
+line is ``CHECK PASS`` or ``CHECK FAIL``. In the release run every pin lands
+within tolerance, and both ports of the tap RAM of lane 2 at the slow corner
+stand nearest the edge, 0.176 ns earlier than planned.
 
 Port timing
 -----------
