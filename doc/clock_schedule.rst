@@ -17,9 +17,9 @@ eight tap RAM pins of ``pnc_part`` stand for the same pins in ``u_part0`` to
 partition's own registers, and the offsets are the same in every instance.
 The report RAMs are single-port and have one clock pin each.
 
-The measured offsets are from ``make check-schedule`` on the build of commit
-5559229 on the outline derived at RTL freeze (partition 813.6 x 1,627.2 um),
-with extracted parasitics.
+The measured offsets are from ``make check-schedule`` in the release run of
+1.0 (run r12, commit dbef9aa) on the outline derived at RTL freeze
+(partition 813.6 x 1,627.2 um), with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -34,66 +34,67 @@ with extracted parasitics.
    * - u_partK/g_lane[0].u_lane.g_ram[0].u_ram.u_macro/A_CLK
      - -1.30
      - -0.55
-     - -1.378
-     - -0.582
+     - -1.465
+     - -0.600
      - write port: A_DIN and address hold
    * - u_partK/g_lane[0].u_lane.g_ram[0].u_ram.u_macro/B_CLK
      - -1.30
      - -0.55
-     - -1.378
-     - -0.582
+     - -1.465
+     - -0.600
      - read port: clock to B_DOUT into read_q, address hold
    * - u_partK/g_lane[1].u_lane.g_ram[0].u_ram.u_macro/A_CLK
      - -1.30
      - -0.55
-     - -1.358
-     - -0.607
+     - -1.443
+     - -0.600
      - write port
    * - u_partK/g_lane[1].u_lane.g_ram[0].u_ram.u_macro/B_CLK
      - -1.30
      - -0.55
-     - -1.370
-     - -0.611
+     - -1.444
+     - -0.600
      - read port
    * - u_partK/g_lane[2].u_lane.g_ram[0].u_ram.u_macro/A_CLK
      - -1.30
      - -0.55
-     - -1.388
-     - -0.600
+     - -1.476
+     - -0.615
      - write port
    * - u_partK/g_lane[2].u_lane.g_ram[0].u_ram.u_macro/B_CLK
      - -1.30
      - -0.55
-     - -1.388
-     - -0.600
+     - -1.476
+     - -0.615
      - read port
    * - u_partK/g_lane[3].u_lane.g_ram[0].u_ram.u_macro/A_CLK
      - -1.30
      - -0.55
-     - -1.393
-     - -0.610
+     - -1.455
+     - -0.594
      - write port
    * - u_partK/g_lane[3].u_lane.g_ram[0].u_ram.u_macro/B_CLK
      - -1.30
      - -0.55
-     - -1.394
-     - -0.611
+     - -1.455
+     - -0.594
      - read port
    * - u_rpt_buf.g_ram[0].u_ram.u_macro/A_CLK
      - -1.30
      - -0.55
-     - -1.473
-     - -0.564
+     - -1.405
+     - -0.549
      - report RAM: input hold and read data
    * - u_rpt_buf.g_ram[1].u_ram.u_macro/A_CLK
      - -1.30
      - -0.55
-     - -1.476
-     - -0.567
+     - -1.408
+     - -0.550
      - report RAM: input hold and read data
 
-Every pin lands within the 0.2 ns tolerance at both corners. The report RAMs
-at the slow corner stand nearest the edge, 0.176 ns earlier than planned.
+Every pin lands within the 0.2 ns tolerance at both corners. Both ports of
+the tap RAM of lane 2 at the slow corner stand nearest the edge, 0.176 ns
+earlier than planned.
 
 Reasons
 -------
