@@ -347,9 +347,9 @@ Port timing
 Each interface is timed against the budget of the specification. The
 budgets count from the mean arrival of the clock at the level's registers,
 except the front-end buses, which count from the clk_afe pin. Worst slack is
-from ``make handoff`` on the freeze build, with the hand-off constraints in
-plain OpenSTA in the functional mode, setup at the slow corner and hold at
-the fast corner.
+from ``make handoff`` (the interface table of ``build/handoff/timing.rpt``),
+with the hand-off constraints in plain OpenSTA in the functional mode, setup
+at the slow corner and hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -362,42 +362,42 @@ the fast corner.
    * - afe_s0 to afe_s3, afe_ref
      - clk_afe at the pin
      - valid from 2 to 14 after the edge
-     - 13.073
-     - 1.658
+     - 14.723
+     - 1.668
    * - rpt_ready
      - clk_dsp
      - 3.6 in; may change 0.2 before the mean
-     - 0.497
-     - 0.127
+     - 0.618
+     - 0.117
    * - rpt_data, rpt_valid, rpt_last
      - clk_dsp
      - 3.6 out
-     - 3.077
-     - 0.202
+     - 3.226
+     - 0.189
    * - ``apb_`` inputs
      - pclk
      - 9.0 in; may change 0.4 before the mean
-     - 5.055
-     - 0.093
+     - 4.548
+     - 0.091
    * - ``apb_`` outputs
      - pclk
      - 9.0 out; held 0.3 past the mean
-     - 8.802
-     - 0.096
+     - 8.845
+     - 0.089
    * - scan_in
      - the chain's clock
      - as the other ports of that clock; may change 0.2 before the mean
-     - 15.798
-     - 0.342
+     - 15.730
+     - 0.376
    * - scan_out
      - none
      - 8.0 from the last flop
-     - 1.018
+     - 1.653
      - not checked
    * - disp_line, disp_frame, rst_dsp_n, rst_afe_n, presetn
      - asynchronous
      - 8.0 to the first synchronizer stage
-     - 7.473
+     - 7.474
      - not checked
 
 The partition's ports, between the partition and the top's interface
@@ -411,26 +411,26 @@ clk_dsp. The ``dem_`` outputs are also held 0.5 ns past the mean arrival.
      - setup slack (ns)
      - hold slack (ns)
    * - ``smp_``
-     - 1.673
-     - 0.090
+     - 1.940
+     - 0.070
    * - ``ref_`` (multicycle 4 for setup, 3 for hold on the held values)
-     - 1.757
-     - 0.083
+     - 1.132
+     - 0.070
    * - ``car_``
-     - 1.123
-     - 0.114
+     - 1.705
+     - 0.127
    * - ``cfg_``
-     - 1.073
-     - 0.183
+     - 1.210
+     - 0.129
    * - rst_n
-     - 0.568
-     - 0.107
+     - 0.562
+     - 0.061
    * - scan_in, scan_out
-     - 0.947, 0.755
-     - 0.128, 0.235
+     - 1.269, 0.903
+     - 0.096, 0.323
    * - ``dem_``
-     - 0.229
-     - 0.123
+     - 0.144
+     - 0.171
 
 Resets
 ------
