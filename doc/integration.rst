@@ -479,7 +479,8 @@ set of the next symbol (interface note, Symbols, hops and demodulation).
 Scan
 ----
 
-The block has 21 chains (``make check-floorplan``, freeze build):
+The block has 21 chains (the scan stage's ``build/LEVEL/reports/scan_chains.rpt``
+of each level):
 
 .. list-table::
    :header-rows: 1
@@ -513,5 +514,5 @@ out against scan_clk's mean register arrival, and each partition's ports
 is timed on its chain's functional clock and the scan outputs are bounded by
 8 ns from their flops. The chains hold no lockup latches, since each stays in
 one clock domain. The shift simulation through every chain (``make
-check-scan``) passed on the first outline (README) and was not run on the
-freeze build.
+check-scan``, ``build/checks/scan_shift.rpt``) passes at both levels in the
+release run.
