@@ -189,8 +189,8 @@ and the report stream stands above the report RAMs.
 The partitions are placed by the top and are not seen by the chip. Their
 pins are on the north edge at the west end, 2 to 122 um from the partition's
 west edge, on Metal2 and, for clk, rst_n, the scan ports and ``dem_``, Metal4
-(``build/pnc_part/final/final.def``). The top's interface
-registers for each partition sit above its pins.
+(``build/pnc_part/final/final.def``). The top's interface registers for each
+partition sit above its pins.
 
 Power
 -----
@@ -479,8 +479,8 @@ set of the next symbol (interface note, Symbols, hops and demodulation).
 Scan
 ----
 
-The block has 21 chains (the scan stage's ``build/LEVEL/reports/scan_chains.rpt``
-of each level):
+The block has 21 chains (the scan stage's report
+``build/LEVEL/reports/scan_chains.rpt`` of each level):
 
 .. list-table::
    :header-rows: 1
