@@ -64,3 +64,47 @@ $(addprefix sim-random-,$(SIM_RUNS)): sim-random-%: $(SIM_DIR)/files.f
 	  echo "random start $(SIM_START), $*: FAIL (exit $$status), see $(SIM_DIR)/random_$*.log"; \
 	  exit 1; \
 	fi
+
+# WORKLOAD ACTIVITY
+# The workload run on the final netlists of both levels, from an unknown start with the kit's cell and RAM models
+# and no delays. It writes the toggle count of every net under the block for the static drop check, so glitches
+# are not counted.
+ACTIVITY_DIR ?= $(BUILD)/checks/activity
+ACTIVITY_THREADS ?= 3
+ACTIVITY_NETLISTS := $(PART)/final/final.v $(TOP)/final/final.v
+
+.PHONY: activity activity-broken
+activity: $(ACTIVITY_DIR)/workload.saif
+
+# Folder with its file list, then the SAIF. The run passes when the simulator exits 0, its last line is BENCH PASS
+# and the file is written.
+activity_run = rm -f $(2) $(2).part; \
+  poppy sim -f $(1)/workload.f -DFUNCTIONAL --timescale 1ns/1ps -nospecify \
+    --threads $(ACTIVITY_THREADS) --build-threads $(ACTIVITY_THREADS) --cache $(1)/cache \
+    --top pnc_tb --seed $(SIM_SEED) --activity $(2).part --activity-scope pnc_tb.dut \
+    +test=workload +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(1)/workload.log 2>&1; \
+  status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/workload.log)" = "BENCH PASS" ] && [ -s $(2).part ]; then \
+    mv $(2).part $(2); \
+    echo "workload activity on the final netlists: pass, $(2)"; \
+  else \
+    rm -f $(2).part; \
+    echo "workload activity on the final netlists: FAIL (exit $$status), see $(1)/workload.log"; \
+    false; \
+  fi
+
+$(ACTIVITY_DIR)/workload.saif: $(ACTIVITY_NETLISTS) tb/pnc_tb.sv rtl/pnc_pkg.sv $(wildcard tests/cases/workload/*.hex)
+	@mkdir -p $(@D)
+	printf '%s\n' $(SIM_MODELS) rtl/pnc_pkg.sv $(ACTIVITY_NETLISTS) tb/pnc_tb.sv > $(@D)/workload.f
+	@$(call activity_run,$(@D),$@)
+
+# The run must fail on a top netlist that leaves bit 0 of the report data undriven
+ACTIVITY_BROKEN := $(ACTIVITY_DIR)/broken
+activity-broken: $(ACTIVITY_NETLISTS)
+	@mkdir -p $(ACTIVITY_BROKEN)
+	sed 's/\.X(rpt_data\[0\]));/.X());/' $(TOP)/final/final.v > $(ACTIVITY_BROKEN)/pnc_top.v
+	! cmp -s $(TOP)/final/final.v $(ACTIVITY_BROKEN)/pnc_top.v
+	printf '%s\n' $(SIM_MODELS) rtl/pnc_pkg.sv $(PART)/final/final.v $(ACTIVITY_BROKEN)/pnc_top.v tb/pnc_tb.sv \
+	  > $(ACTIVITY_BROKEN)/workload.f
+	@! { $(call activity_run,$(ACTIVITY_BROKEN),$(ACTIVITY_BROKEN)/workload.saif); }
+	grep -m 3 -E 'BENCH FAIL|rror' $(ACTIVITY_BROKEN)/workload.log
