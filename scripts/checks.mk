@@ -126,29 +126,65 @@ check-flat-broken:
 # The partition holds 2% of the 3% limit and the top 1%. Each level is fed only where the chip's TopMetal2
 # straps, at an assumed pitch, cross its TopMetal1 straps.
 TM2_PITCH ?= 100
-CHECK_ACTIVITY ?= 0.2
+IR_OPENROAD ?= $(OPENROAD) -threads 1 -exit -no_splash
+IR_JOBS ?= 3
+IR_ACTIVITY := $(ACTIVITY_DIR)/workload.saif
+IR_INSTANCES := u_part0 u_part1 u_part2 u_part3
 
-.PHONY: check-ir check-ir-broken
+.PHONY: check-ir check-ir-estimate check-ir-broken
 checks: check-ir
 
-define ir_sessions
+# One session in the background for the shell's table and level, at most IR_JOBS at a time, with the activity
+# as environment settings. A session that fails leaves a failed row in its table, which the report names.
+define ir_session
+rm -f $$table*; \
+( env LEVEL=$$level CORNER=typ TM2_PITCH=$(TM2_PITCH) OUT=$$table $(1) $(IR_OPENROAD) scripts/checks/ir_drop.tcl \
+  > $${table%.tsv}.log 2>&1 || printf 'failed\t%s\n' $${table%.tsv}.log >> $$table ) & \
+while [ $$(jobs -r | wc -l) -ge $(IR_JOBS) ]; do wait -n; done
+endef
+
+# Workload sessions as NAME:LEVEL:SCOPE. The top's session counts its own cells and the report RAMs, and each
+# partition instance has a session of its own.
+ir_workload = pnc_top:pnc_top:pnc_tb/dut $(foreach instance,$(IR_INSTANCES),pnc_part_$(instance):pnc_part:pnc_tb/dut/$(instance))
+ir_tables = $(foreach session,$(2),$(word 2,$(subst :, ,$(session))):$(1)/$(word 1,$(subst :, ,$(session))).tsv)
+define ir_workload_sessions
 	@mkdir -p $(1)
-	@for level in $(CHECK_LEVELS); do \
-	  table=$(1)/$$level.tsv; rm -f $$table*; \
-	  ( def=$$( [ $$level = pnc_part ] && echo "$(2)" ); \
-	    env LEVEL=$$level CORNER=typ TM2_PITCH=$(3) ACTIVITY=$(4) OUT=$$table $${def:+DEF=$$def} \
-	    $(CHECK_OPENROAD) scripts/checks/ir_drop.tcl > $(1)/$$level.log 2>&1 || rm -f $$table ) & \
+	@for session in $(2); do \
+	  IFS=: read name level scope <<< "$$session"; table=$(1)/$$name.tsv; \
+	  $(call ir_session,ACTIVITY_FILE=$(IR_ACTIVITY) ACTIVITY_SCOPE=$$scope); \
 	done; wait
 endef
 
-check-ir:
-	$(call ir_sessions,$(CHECKS)/ir,,$(TM2_PITCH),$(CHECK_ACTIVITY))
-	python3 scripts/checks/ir_report.py --report $(CHECKS)/ir_drop.rpt --pitch $(TM2_PITCH) \
-	  --activity $(CHECK_ACTIVITY) $(foreach level,$(CHECK_LEVELS),$(level):$(CHECKS)/ir/$(level).tsv)
+check-ir: $(IR_ACTIVITY)
+	$(call ir_workload_sessions,$(CHECKS)/ir,$(ir_workload))
+	python3 scripts/checks/ir_report.py --report $(CHECKS)/ir_drop.rpt --pitch $(TM2_PITCH) --activity workload \
+	  $(call ir_tables,$(CHECKS)/ir,$(ir_workload))
 
-# The check must fail at 25 times the estimated power
-check-ir-broken:
-	$(call ir_sessions,$(CHECKS)/broken/ir,,$(TM2_PITCH),5.0)
+# ESTIMATE
+# Every signal toggling at CHECK_ACTIVITY of its clock, one session a level
+CHECK_ACTIVITY ?= 0.2
+define ir_estimate_sessions
+	@mkdir -p $(1)
+	@for level in $(CHECK_LEVELS); do \
+	  table=$(1)/$$level.tsv; \
+	  $(call ir_session,ACTIVITY=$(2)); \
+	done; wait
+endef
+
+check-ir-estimate:
+	$(call ir_estimate_sessions,$(CHECKS)/ir_estimate,$(CHECK_ACTIVITY))
+	python3 scripts/checks/ir_report.py --report $(CHECKS)/ir_drop_estimate.rpt --pitch $(TM2_PITCH) \
+	  --activity $(CHECK_ACTIVITY) $(foreach level,$(CHECK_LEVELS),$(level):$(CHECKS)/ir_estimate/$(level).tsv)
+
+ir_broken_scope := pnc_part_u_part9:pnc_part:pnc_tb/dut/u_part9
+
+# The check must fail at 25 times the estimated power, and on a partition scope that holds no net of the workload
+check-ir-broken: $(IR_ACTIVITY)
+	$(call ir_estimate_sessions,$(CHECKS)/broken/ir,5.0)
 	! python3 scripts/checks/ir_report.py --report $(CHECKS)/ir_drop_broken.rpt --pitch $(TM2_PITCH) \
 	  --activity 5.0 $(foreach level,$(CHECK_LEVELS),$(level):$(CHECKS)/broken/ir/$(level).tsv) > /dev/null
 	grep -E 'OVER|^CHECK FAIL' $(CHECKS)/ir_drop_broken.rpt
+	$(call ir_workload_sessions,$(CHECKS)/broken/ir_scope,$(ir_broken_scope))
+	! python3 scripts/checks/ir_report.py --report $(CHECKS)/ir_drop_broken_scope.rpt --pitch $(TM2_PITCH) \
+	  --activity workload $(call ir_tables,$(CHECKS)/broken/ir_scope,$(ir_broken_scope)) > /dev/null
+	grep -E '^CHECK FAIL.*set no net' $(CHECKS)/ir_drop_broken_scope.rpt

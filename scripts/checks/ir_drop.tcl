@@ -47,10 +47,11 @@ if {[info exists ::env(ACTIVITY_FILE)] && $::env(ACTIVITY_FILE) ne ""} {
     }
   }
   close $file
+  puts $out "activity\tworkload\t$::env(ACTIVITY_FILE)\t$::env(ACTIVITY_SCOPE)\t$annotated\t$listed"
   if {$annotated == 0} {
+    close $out
     error "no net of $level annotated from $::env(ACTIVITY_FILE) under $::env(ACTIVITY_SCOPE)"
   }
-  puts $out "activity\tworkload\t$::env(ACTIVITY_FILE) under $::env(ACTIVITY_SCOPE), $annotated of $listed nets set"
 } else {
   set_power_activity -global -activity $::env(ACTIVITY) -duty 0.5
   puts $out "activity\testimate\t$::env(ACTIVITY)"

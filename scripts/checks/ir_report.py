@@ -5,6 +5,7 @@ import sys
 
 SUPPLY = 1.2
 LIMITS = {"pnc_part": 2.0, "pnc_top": 1.0}
+BLOCK_LIMIT = 3.0
 
 
 def worst_drop(path, rail):
@@ -15,53 +16,88 @@ def worst_drop(path, rail):
     return SUPPLY - min(volts) if rail == "VDD" else max(volts)
 
 
+def read_session(level, table, expected):
+    """Return the session's name, power note, power and feeds, or raise ValueError with the reason."""
+    fields = [line.rstrip("\n").split("\t") for line in open(table)]
+    rows = {row[0]: row[1:] for row in fields}
+    activity = rows.get("activity")
+    if activity is None:
+        raise ValueError(f"the session wrote no activity, see {rows.get('failed', ['its log'])[0]}")
+    kind = activity[0]
+    if kind == "workload":
+        file, scope, annotated, listed = activity[1], activity[2], int(activity[3]), int(activity[4])
+        name = f"{level}/{scope.rsplit('/', 1)[-1]}" if level == "pnc_part" else level
+        if annotated == 0:
+            raise ValueError(f"{name} set no net from {file} under {scope} ({listed} listed)")
+        if expected != "workload":
+            raise ValueError(f"{name} took its power from {file}, not from the toggle rate {expected}")
+        note = f"power from the workload's activity, {annotated} of {listed} nets set from {file} under {scope}"
+    else:
+        name = level
+        if expected == "workload":
+            raise ValueError(f"{name} took its power from a toggle rate of {activity[1]}, not from the workload")
+        if float(activity[1]) != float(expected):
+            raise ValueError(f"the table was made at activity {activity[1]}, not {expected}")
+        note = (f"power an ESTIMATE, every signal toggling at {activity[1]} of its clock, "
+                "since no workload activity was given")
+    if "failed" in rows:
+        raise ValueError(f"{name} session failed, see {rows['failed'][0]}")
+    source = rows["source"][0]
+    power = float(rows["power"][0])
+    feeds = {row[1]: int(row[2]) for row in fields if row[0] == "feeds"}
+    return name, f"{name}: {source}; {note}", power, feeds
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
     parser.add_argument("--pitch", required=True)
-    parser.add_argument("--activity", required=True)
-    parser.add_argument("levels", nargs="+", help="LEVEL:TABLE")
+    parser.add_argument("--activity", required=True, help="'workload', or the toggle rate of an estimate")
+    parser.add_argument("sessions", nargs="+", help="LEVEL:TABLE")
     args = parser.parse_intermixed_args()
 
-    out = [f"Fed at the crossings of TopMetal2 straps assumed {args.pitch} um apart with every TopMetal1 strap. "
-           "Power is at the typical corner.",
-           "", f"{'level':9} {'rail':5} {'power mW':>9} {'feeds':>6} {'drop mV':>8} {'drop %':>7} {'limit %':>8}"]
+    notes = []
+    rows = [f"{'session':16} {'rail':5} {'power mW':>9} {'feeds':>6} {'drop mV':>8} {'drop %':>7} {'limit %':>8}"]
     failures = []
     shares = {}
-    for entry in args.levels:
+    powers = {}
+    for entry in args.sessions:
         level, table = entry.split(":", 1)
         try:
-            fields = [line.rstrip("\n").split("\t") for line in open(table)]
-            source = next(row[1] for row in fields if row[0] == "source")
-            power = next(float(row[1]) for row in fields if row[0] == "power")
-            feeds = {row[1]: int(row[2]) for row in fields if row[0] == "feeds"}
-            kind, activity = next((row[1], row[2]) for row in fields if row[0] == "activity")
-            if kind == "estimate" and float(activity) != float(args.activity):
-                raise ValueError(f"the table was made at activity {activity}, not {args.activity}")
-            if kind == "workload":
-                power_note = f"power from the workload's activity ({activity})"
-            else:
-                power_note = (f"power an ESTIMATE, every signal toggling at {activity} of its clock, "
-                              "since no workload activity was given")
-            out.insert(1, f"{level}: {source}; {power_note}")
+            name, note, power, feeds = read_session(level, table, args.activity)
+            notes.append(note)
             for rail in ("VDD", "VSS"):
                 drop = worst_drop(f"{table}.{rail}.volts", rail)
                 share = 100.0 * drop / SUPPLY
-                shares[(level, rail)] = share
+                shares.setdefault(level, {}).setdefault(rail, []).append(share)
                 verdict = "met" if share <= LIMITS[level] else "OVER"
-                out.append(f"{level:9} {rail:5} {power:9.1f} {feeds[rail]:6d} {1000 * drop:8.2f} {share:7.3f} "
-                           f"{LIMITS[level]:8.1f} {verdict}")
+                rows.append(f"{name:16} {rail:5} {power:9.1f} {feeds[rail]:6d} {1000 * drop:8.2f} {share:7.3f} "
+                            f"{LIMITS[level]:8.1f} {verdict}")
                 if verdict != "met":
-                    failures.append(f"{level} {rail} drops {share:.3f}%, over {LIMITS[level]}%")
-        except (OSError, ValueError, KeyError, StopIteration) as error:
+                    failures.append(f"{name} {rail} drops {share:.3f}%, over {LIMITS[level]}%")
+            powers.setdefault(level, []).append(power)
+        except (OSError, ValueError, KeyError, IndexError) as error:
             failures.append(f"{level} has no complete result ({error})")
-    for rail in ("VDD", "VSS"):
-        if (("pnc_part", rail) in shares) and (("pnc_top", rail) in shares):
-            out.append(f"{'sum':9} {rail:5} {'':9} {'':6} {'':8} "
-                       f"{shares[('pnc_part', rail)] + shares[('pnc_top', rail)]:7.3f} {3.0:8.1f}")
-    if len(shares) != 4 and not failures:
+
+    # BLOCK
+    # The drops of the two levels add, and the worst partition stands for all four
+    complete = all(len(shares.get(level, {}).get(rail, [])) > 0 for level in LIMITS for rail in ("VDD", "VSS"))
+    if complete:
+        for rail in ("VDD", "VSS"):
+            block = shares["pnc_top"][rail][0] + max(shares["pnc_part"][rail])
+            rows.append(f"{'block':16} {rail:5} {'':9} {'':6} {'':8} {block:7.3f} {BLOCK_LIMIT:8.1f} "
+                        f"{'met' if block <= BLOCK_LIMIT else 'OVER'}")
+            if block > BLOCK_LIMIT:
+                failures.append(f"block {rail} drops {block:.3f}%, over {BLOCK_LIMIT}%")
+    elif not failures:
         failures.append("both rails of both levels are needed")
-    out.append("")
+    if args.activity == "workload" and complete:
+        parts = powers["pnc_part"]
+        notes.append(f"block power {powers['pnc_top'][0] + sum(parts):.1f} mW, the top's own cells and "
+                     f"{len(parts)} partition sessions")
+
+    out = [f"Fed at the crossings of TopMetal2 straps assumed {args.pitch} um apart with every TopMetal1 strap. "
+           "Power is at the typical corner."] + notes + [""] + rows + [""]
     out.append("CHECK PASS" if not failures else f"CHECK FAIL: {failures[0]}"
                + (f" (and {len(failures) - 1} more)" if len(failures) > 1 else ""))
     with open(args.report, "w") as report:
