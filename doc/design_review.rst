@@ -191,7 +191,7 @@ First round
      - minor
      - It belongs to the chip, and the integration notes state the assumed
        TopMetal2 pitch (100 um).
-     - ``make check-ir``; run r11
+     - ``make check-ir``; runs r11 and r13
    * - L15
      - The kit's fast RAM view is characterized at -55 C, not -40 C.
      - minor

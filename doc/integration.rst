@@ -215,8 +215,8 @@ those crossings counts into the block's 3% (2% in a partition, 1% in the
 top). A wider TopMetal2 pitch moves part of that drop into the chip's own
 budget.
 
-With the power of the sustained workload at the typical corner (run r11, on
-the build of commit 5559229), the drops are:
+With the power of the sustained workload at the typical corner (``make
+check-ir``, run r13), the drops are:
 
 .. list-table::
    :header-rows: 1
@@ -227,28 +227,28 @@ the build of commit 5559229), the drops are:
      - VSS drop
      - limit
    * - pnc_part, worst of the four instances
-     - 54.0 to 54.6
-     - 0.078%
-     - 0.122%
+     - 54.5 to 55.0
+     - 0.130%
+     - 0.081%
      - 2%
    * - pnc_top, its own cells and report RAMs
-     - 28.7
-     - 0.461%
-     - 0.258%
+     - 28.5
+     - 0.156%
+     - 0.070%
      - 1%
    * - block, the worst partition and the top added
-     - 246.0
-     - 0.539%
-     - 0.380%
+     - 247.7
+     - 0.286%
+     - 0.150%
      - 3%
 
-No make target writes the workload's activity yet, so ``make check-ir``
-gives an estimate instead, with every signal toggling at 0.2 of its clock.
-In the release run (``build/checks/ir_drop.rpt``) it gives 0.307% VDD in the
-partition at 68.9 mW, 0.251% VDD in the top at 53.6 mW and 0.558% VDD for
-the block, against 0.911% VDD for the block in run r11. The sign-off's own
-workload run in the release run gives 55.1 mW for each partition and
-248.9 mW for the block.
+The activity comes from the workload case on the final netlists of both
+levels (``make activity``), without delays, so glitches are not counted.
+With every signal toggling at 0.2 of its clock instead (``make
+check-ir-estimate``), the same databases give 0.307% VDD in the partition at
+68.9 mW, 0.251% VDD in the top at 53.6 mW and 0.558% VDD for the block. The
+sign-off's own workload run in the release run gives 55.1 mW for each
+partition and 248.9 mW for the block.
 
 Clocks
 ------

@@ -43,8 +43,8 @@ figures below come from that run unless a row says otherwise (excerpts in
 | insertion | 5.1 ns from the port, 2.7 ns from a partition pin | 3.659 ns from the port, 2.316 ns from a partition pin (slow) | own check |
 | skew apart from scheduled pins | 0.6 ns in a partition, 0.8 ns across | 0.240 ns in a partition, 0.412 ns across the block (slow; 0.170 ns fast) | own check |
 | hold buffers | under 2% of cell area | partition 0.947%, top 0.497%, block 0.846% | own check |
-| static IR drop | 3%: 2% in a partition, 1% in the top | partition 0.307% VDD, top 0.251% VDD, sum 0.558% (TopMetal2 every 100 um, power an estimate at 0.2 toggle rate); with the workload's activity on an earlier build 0.539% (r11) | own check |
-| power, typical corner | none | 246.0 mW for the block from the workload's activity (r11, on an earlier build); sign-off's workload run: partition 55.1 mW, top 248.9 mW for the block | r11, sign-off |
+| static IR drop | 3%: 2% in a partition, 1% in the top | partition 0.130% VDD, top 0.156% VDD, block 0.286% VDD and 0.150% VSS (TopMetal2 every 100 um, power from the workload's activity, r13); the 0.2 toggle-rate estimate gives 0.558% VDD | own check |
+| power, typical corner | none | 247.7 mW for the block from the workload's activity (r13); sign-off's workload run: partition 55.1 mW, 248.9 mW for the block | own check, sign-off |
 | scan chains | at most 1,500 flops, none across a boundary | 946 (partition), at most 1,218 (top); shift simulation passes at both levels | floorplan check, own check |
 | four-state reset | no control output unknown after reset | passes | own check |
 | equivalence | final netlists equal to the RTL | equivalent at both levels | equivalence run |
@@ -81,8 +81,8 @@ Open, each in `signoff/pending` with its figure:
 - Listed weaknesses: the partition's draw leaves the same integrator reset
   and one bit of the tap word's saturation alive (28 of 30, above its bar);
   the top bench with the overfull frame runs about 100 s, over the sign-off's
-  40 s guideline for all runs together; the IR figure of `make check-ir` is
-  an estimate until a make target writes the workload's activity; no run
+  40 s guideline for all runs together; the workload's activity for the IR
+  check holds no glitches, since the netlists run without delays; no run
   goes from shift mode to functional use, holds a display strobe at its
   3-cycle minimum or injects a fault to fire each RTL assertion
   (`doc/design_review.rst`).
