@@ -93,7 +93,10 @@ activity_run = rm -f $(2) $(2).part; \
     false; \
   fi
 
-$(ACTIVITY_DIR)/workload.saif: $(ACTIVITY_NETLISTS) tb/pnc_tb.sv rtl/pnc_pkg.sv $(wildcard tests/cases/workload/*.hex)
+# The run is redone when the content of its inputs changes, not their dates
+$(ACTIVITY_DIR)/workload.sum: $(ACTIVITY_NETLISTS) tb/pnc_tb.sv rtl/pnc_pkg.sv $(wildcard tests/cases/workload/*.hex) FORCE
+	$(stamp)
+$(ACTIVITY_DIR)/workload.saif: $(ACTIVITY_DIR)/workload.sum
 	@mkdir -p $(@D)
 	printf '%s\n' $(SIM_MODELS) rtl/pnc_pkg.sv $(ACTIVITY_NETLISTS) tb/pnc_tb.sv > $(@D)/workload.f
 	@$(call activity_run,$(@D),$@)
