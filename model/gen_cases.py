@@ -108,7 +108,7 @@ def pen_schedule(writes, flags, spacing):
 
 
 # SIGNALS
-def make_signals(seed, flags, spacing, schedule, pen_amplitude, positions, echo=0.0):
+def make_signals(seed, flags, spacing, schedule, pen_amplitude, positions, echo=0.0, added_symbols=0):
     noise = Noise(seed)
     count = len(flags)
     times = set_times(flags, spacing)
@@ -146,8 +146,10 @@ def make_signals(seed, flags, spacing, schedule, pen_amplitude, positions, echo=
         scale = min(1.0, REFERENCE_PEAK / max(abs(value) for value in clean))
         clean[:] = [value * scale for value in clean]
 
+    # Symbols appended to a case draw their bits after the samples of the
+    # sets before them, so that the earlier stimulus stays as it was.
     symbols = max(entry[2] for entry in schedule) + 1
-    bits = [noise.bit() for _ in range(symbols)]
+    bits = [noise.bit() for _ in range(symbols - added_symbols)]
 
     sets = []
     pens = []
@@ -157,6 +159,8 @@ def make_signals(seed, flags, spacing, schedule, pen_amplitude, positions, echo=
         reference_word = (to_word(reference_c, 12) << 12) | to_word(reference_s, 12)
 
         hop, phase, symbol = schedule[index]
+        while symbol >= len(bits):
+            bits.append(noise.bit())
         amplitude = pen_amplitude(index)
         position = positions[index]
         carrier = math.cos(2 * math.pi * phase / 65536 + PEN_PHASE) * bits[symbol]
@@ -373,13 +377,14 @@ def main():
     # (untrained), hop 0 alone and all hops. The pen sits in partition 1 after
     # the clear of hop 0 and in partition 0 after the full clear, where taps
     # left over by either clear would cancel noise that the model leaves in.
+    # The last symbol puts the pen beside line 52 of partition 3.
     clear_hop = model.FLAG_CLEAR_HOP_BEFORE
     build(
-        "clear", 14, 320, 34,
+        "clear", 14, 384, 34,
         [(model.ADDR_MU_SHIFT, 4)],
         [(100, clear_hop | (3 << 8)), (130, clear_hop | (0 << 8)),
          (200, model.FLAG_CLEAR_BEFORE), (250, frame)],
-        steady(240.0), stops(44, 44, 20, 4, 9))
+        steady(240.0), stops(44, 44, 20, 4, 9, 51), added_symbols=1)
 
     lifted = lambda index: 0.0 if 256 <= index < 512 else 220.0
     stream, _, _, _ = build(
