@@ -181,6 +181,8 @@ module pnc_tb;
   int dsp_resets = 0;
   realtime dsp_release_time = 0;
   realtime apb_release_time = 0;
+  realtime pclk_rise_time = 0;
+  int apb_release_waits = 0;                        // added by the presetn release, last access
   bit presetn_low = 1'b0;
 
   // HELPERS
@@ -353,6 +355,9 @@ module pnc_tb;
   end
 
   // APB MONITOR
+  always @(posedge pclk)
+    pclk_rise_time = $realtime;
+
   always @(negedge pclk) begin
     if (presetn_low && !presetn && apb_pready !== 1'b0)
       error("apb_pready not low while presetn is low");
@@ -361,9 +366,39 @@ module pnc_tb;
       error("apb_pready or apb_pslverr is unknown");
   end
 
+  // WAIT STATES AFTER PRESETN
+  // The release reaches the registers on the second rising pclk edge after
+  // presetn rises, or on the third when presetn rises less than the
+  // synchronizer's recovery time ahead of the first. An access whose setup
+  // phase ends k edges ahead of that edge takes k more wait states. The bench
+  // takes 1 ns as the recovery window, above the flop's recovery time at the
+  // slow corner.
+  localparam int PCLK_ACCESS_CYCLES = 2;            // access phase and the completing cycle
+  localparam real RECOVERY_NS = 1.0;
+
+  task automatic release_wait_states(input realtime setup_end, output int low, output int high,
+                                     output bit before_release);
+    longint lead_ps, period_ps, ahead_ps;
+    int edge_index;
+    lead_ps = longint'((setup_end - apb_release_time) * 1000.0);
+    period_ps = longint'(pclk_period_ns * 1000.0);
+    before_release = lead_ps < 0;
+    low = 0;
+    high = 0;
+    if (before_release)
+      return;
+    edge_index = int'(lead_ps / period_ps) + 1;           // 1 for the first edge at or after the release
+    ahead_ps = lead_ps % period_ps;
+    low = (edge_index < 2) ? 2 - edge_index : 0;
+    high = low;
+    if (real'(ahead_ps) < RECOVERY_NS * 1000.0)
+      high = (edge_index < 3) ? 3 - edge_index : 0;
+  endtask
+
   // APB MASTER
   // Signals change on the falling edge of pclk. With now set the caller is
-  // already on a falling edge and the setup phase starts at once.
+  // already on a falling edge and the setup phase starts at once. cycles
+  // counts falling edges from the one that raises apb_penable.
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit aborted,
                             input bit now = 1'b0);
@@ -371,7 +406,9 @@ module pnc_tb;
     int resets_before;
     bit reset_during;
     bit dsp_settled;
-    int pclk_limit;
+    int waits_low;
+    int waits_high;
+    bit before_release;
     realtime start;
 
     if (!now)
@@ -384,8 +421,6 @@ module pnc_tb;
     reset_during = !rst_dsp_n;
     // both synchronizers have passed the release of rst_dsp_n
     dsp_settled = rst_dsp_n && start > dsp_release_time + 3.0 * pclk_period_ns + 2.0 * period_ns;
-    // the release of presetn may add two wait states while it is synchronized
-    pclk_limit = (presetn && start < apb_release_time + 3.0 * pclk_period_ns) ? 4 : 2;
     rdata = '0;
     slverr = 1'b0;
     aborted = 1'b0;
@@ -396,6 +431,8 @@ module pnc_tb;
     apb_paddr = addr;
     apb_pwdata = write ? wdata : 32'h0;
     @(negedge pclk);
+    release_wait_states(pclk_rise_time, waits_low, waits_high, before_release);
+    apb_release_waits = waits_low;
     apb_penable = 1'b1;
     apb_in_access = 1'b1;
     cycles = 1;
@@ -429,10 +466,17 @@ module pnc_tb;
     if (!aborted) begin
       if ($isunknown(slverr) || (!write && !slverr && $isunknown(rdata)))
         error($sformatf("APB %s of %03h returned unknown bits", write ? "write" : "read", addr));
-      if (!is_dsp_access(write, addr) && cycles > pclk_limit)
+      if (before_release)
+        error($sformatf("APB access to %03h completed after a setup phase in presetn", addr));
+      if (!is_dsp_access(write, addr) &&
+          (cycles < PCLK_ACCESS_CYCLES + waits_low || cycles > PCLK_ACCESS_CYCLES + waits_high))
+        error($sformatf("APB access to %03h took %0d cycles from the access phase, expected %0d to %0d",
+                        addr, cycles, PCLK_ACCESS_CYCLES + waits_low, PCLK_ACCESS_CYCLES + waits_high));
+      if (is_dsp_access(write, addr) && !reset_during && cycles > 16 + waits_high)
         error($sformatf("APB access to %03h took %0d cycles from the access phase", addr, cycles));
-      if (is_dsp_access(write, addr) && !reset_during && cycles > 16)
-        error($sformatf("APB access to %03h took %0d cycles from the access phase", addr, cycles));
+      if (waits_high > 0)
+        note($sformatf("APB access to %03h %0.1f ns after presetn rose: %0d cycles", addr,
+                       start - apb_release_time, cycles));
       if (is_dsp_access(write, addr) && !write && dsp_settled && !reset_during && slverr)
         error($sformatf("read of %03h ended with PSLVERR with clk_dsp out of reset", addr));
       @(negedge pclk);
@@ -1057,11 +1101,13 @@ module pnc_tb;
     apb_penable = 1'b0;
     @(negedge pclk);
 
-    // access in the first cycle after release
+    // access in the first cycle after release, one wait state longer
     release_apb();
     apb_access(1'b0, ADDR_CTRL, 32'h0, data, slverr, aborted, 1'b1);
     if (slverr || aborted || data !== 32'h7)
       error($sformatf("first access after presetn: CTRL %08h, PSLVERR %0d", data, slverr));
+    if (apb_release_waits != 1)
+      error("first access after presetn: its setup phase did not end on the first pclk edge");
     expect_reg(ADDR_THRESH, 32'h1000, "THRESH after presetn");
     expect_reg(ADDR_MU_SHIFT, 32'h6, "MU_SHIFT after presetn");
     apb_read(ADDR_SETS, data);
