@@ -233,7 +233,8 @@ counts need a routed database and are empty until a level routes.
      - 512,891
 
 The bench's mutant and coverage figures are in r05, and the random-start diagnosis
-and the register names of pnc_pos are in r10.
+and the register names of pnc_pos are in r10. r14 records the function checks
+after the bench caught two more of the top's mutants.
 
 Sign-off runs are recorded in ``signoff.csv`` once a whole run has been made; the
 release run r12 wrote the present figures.
