@@ -4,7 +4,7 @@ r14: two top survivors caught by the bench
 The release run (r12) left the top's mutant draw at 24 of 30 against a bar
 of 26. Two of its six survivors were weaknesses of the bench, and both are
 now caught. The design and the draw were not changed. We ran only the
-function checks, on commit 80c0d53::
+function checks, on commit 169f48d::
 
    signoff run signoff/pnc_top.toml --only bench,coverage,mutants
    signoff run signoff/pnc_part.toml --only bench,mutants
