@@ -111,3 +111,132 @@ activity-broken: $(ACTIVITY_NETLISTS)
 	  > $(ACTIVITY_BROKEN)/workload.f
 	@! { $(call activity_run,$(ACTIVITY_BROKEN),$(ACTIVITY_BROKEN)/workload.saif); }
 	grep -m 3 -E 'BENCH FAIL|rror' $(ACTIVITY_BROKEN)/workload.log
+
+# ASSERTION FAULT CASES
+# Every concurrent assertion of the RTL has a case that breaks its property in the smallest unit holding it.
+# Each case runs twice: with +fault it must exit non-zero and report that assertion alone, after the fault;
+# without it, the same stimulus must exit 0 with no report.
+ASSERT_DIR ?= $(or $(BUILD),build)/assertions
+ASSERT_JOBS ?= 4
+ASSERT_TIMEOUT ?= 20
+ASSERT_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+ASSERT_RAM := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Sources of each unit after the package, then its testbench tests/assertions/UNIT_assert_tb.sv
+ASSERT_FILES_pnc_demod := rtl/pnc_clk_gate.sv rtl/pnc_demod.sv $(ASSERT_CELLS)
+ASSERT_FILES_pnc_lane := rtl/pnc_clk_gate.sv rtl/pnc_tap_ram.sv rtl/pnc_lane.sv $(ASSERT_RAM) $(ASSERT_CELLS)
+ASSERT_FILES_pnc_part_in := rtl/pnc_clk_gate.sv rtl/pnc_part_in.sv $(ASSERT_CELLS)
+ASSERT_FILES_pnc_tap_seq := rtl/pnc_tap_seq.sv
+ASSERT_FILES_pnc_set_ctrl := rtl/pnc_set_ctrl.sv
+ASSERT_FILES_pnc_ref_hist := rtl/pnc_sync2.sv rtl/pnc_divider.sv rtl/pnc_nco.sv rtl/pnc_hop_sched.sv \
+  rtl/pnc_set_ctrl.sv rtl/pnc_ref_hist.sv
+
+# CASES
+# Name, unit and line of the assertion in rtl/UNIT.sv. A labelled assertion's case carries its label as the
+# name, and the label is read from that line, so a stale line number fails the case.
+ASSERT_CASES := \
+  context_outside_mixing:pnc_demod:267 \
+  mixing_outside_pen_sweep:pnc_demod:270 \
+  error_within_5_cycles:pnc_lane:260 \
+  tap0_update_after_error:pnc_lane:263 \
+  capture_in_last_hold_cycle:pnc_part_in:252 \
+  capture_in_every_hold:pnc_part_in:255 \
+  start_after_full_set:pnc_part_in:258 \
+  no_sample_collision:pnc_part_in:261 \
+  ref_x_hold:pnc_ref_hist:423 \
+  ref_gx_hold:pnc_ref_hist:424 \
+  ref_tap_hold:pnc_ref_hist:425 \
+  ref_hop_hold:pnc_ref_hist:426 \
+  ref_update_en_hold:pnc_ref_hist:427 \
+  car_cos_at_start:pnc_ref_hist:429 \
+  car_sin_at_start:pnc_ref_hist:430 \
+  divider_idle_at_take:pnc_ref_hist:431 \
+  begin_while_full:pnc_set_ctrl:227 \
+  clear_after_drain:pnc_set_ctrl:230 \
+  tap_order:pnc_tap_seq:217 \
+  no_set_during_clear:pnc_tap_seq:220 \
+  no_write_back_during_clear:pnc_tap_seq:223
+
+ASSERT_NAMES := $(foreach case,$(ASSERT_CASES),$(word 1,$(subst :, ,$(case))))
+assert_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(ASSERT_CASES))))
+
+.PHONY: check-assertions
+
+# One case, both runs, ending in one result line. The simulator reports a failed assertion as
+# "ERROR: FILE:LINE: [ProcAssertFail] ..." followed by a line with its scope, which ends in the label.
+assert-case-%:
+	@mkdir -p $(ASSERT_DIR)
+	@rm -f $(ASSERT_DIR)/$*.result $(ASSERT_DIR)/$*.fault.log $(ASSERT_DIR)/$*.quiet.log
+	@unit=$(call assert_field,$*,2); line=$(call assert_field,$*,3); place=rtl/$$unit.sv:$$line; \
+	printf '%s\n' rtl/pnc_pkg.sv $(ASSERT_FILES_$(call assert_field,$*,2)) tests/assertions/$${unit}_assert_tb.sv \
+	  > $(ASSERT_DIR)/$*.f; \
+	for run in fault quiet; do \
+	  if [ $$run = fault ]; then plusarg=+fault; else plusarg=+quiet; fi; \
+	  timeout $(ASSERT_TIMEOUT) poppy sim -f $(ASSERT_DIR)/$*.f -DFUNCTIONAL --timescale 1ns/1ps \
+	    --threads 1 --build-threads 1 --top $${unit}_assert_tb --seed 1 +case=$* $$plusarg \
+	    > $(ASSERT_DIR)/$*.$$run.log 2>&1; \
+	  echo $$? > $(ASSERT_DIR)/$*.$$run.status; \
+	done; \
+	source=$$(sed -n "$${line}p" rtl/$$unit.sv); \
+	label=$$(echo "$$source" | sed -n 's/^ *\([A-Za-z0-9_]*\): *assert property.*/\1/p'); \
+	fault_log=$(ASSERT_DIR)/$*.fault.log; quiet_log=$(ASSERT_DIR)/$*.quiet.log; \
+	fault_status=$$(cat $(ASSERT_DIR)/$*.fault.status 2>/dev/null); \
+	quiet_status=$$(cat $(ASSERT_DIR)/$*.quiet.status 2>/dev/null); \
+	fired=$$(grep -n -m 1 "^ERROR: $$place: \[ProcAssertFail\]" $$fault_log 2>/dev/null | cut -d: -f1); \
+	applied=$$(grep -n -m 1 '^FAULT ' $$fault_log 2>/dev/null | cut -d: -f1); \
+	other=$$(grep -E '^(ERROR|FATAL)' $$fault_log 2>/dev/null | grep -v -m 1 "^ERROR: $$place: \[ProcAssertFail\]"); \
+	quiet_report=$$(grep -m 1 -E '^(ERROR|FATAL)' $$quiet_log 2>/dev/null); \
+	if [ -n "$$label" ] && [ "$$label" != "$*" ]; then why="line $$line holds $$label, not this case's assertion"; \
+	elif ! echo "$$source" | grep -q 'assert property'; then why="no assertion at $$place"; \
+	elif [ ! -s $$fault_log ]; then why="no log of the fault run"; \
+	elif [ "$$fault_status" = 124 ]; then why="fault run timed out"; \
+	elif [ "$$fault_status" = 0 ]; then why="exit 0 with the fault"; \
+	elif [ -z "$$applied" ]; then why="ended before the fault, exit $$fault_status"; \
+	elif [ -n "$$other" ]; then why="other report with the fault: $$other"; \
+	elif [ -z "$$fired" ]; then why="did not fire with the fault"; \
+	elif [ "$$fired" -lt "$$applied" ]; then why="fired before the fault"; \
+	elif [ -n "$$label" ] && ! grep -q "Scope: .*\.$$label\$$" $$fault_log; then why="log does not name $$label"; \
+	elif ! grep -qx 'CASE END' $$fault_log; then why="fault run did not reach its end"; \
+	elif [ ! -s $$quiet_log ] && [ -z "$$quiet_status" ]; then why="no quiet run"; \
+	elif [ "$$quiet_status" != 0 ]; then why="exit $$quiet_status without the fault: $$quiet_report"; \
+	elif [ -n "$$quiet_report" ]; then why="report without the fault: $$quiet_report"; \
+	elif grep -q '^FAULT ' $$quiet_log; then why="quiet run applied the fault"; \
+	elif ! grep -qx 'CASE END' $$quiet_log; then why="quiet run did not reach its end"; \
+	else why=""; fi; \
+	if [ -z "$$why" ]; then \
+	  reports=$$(grep -c "^ERROR: $$place:" $$fault_log); \
+	  if [ $$reports = 1 ]; then noun=report; else noun=reports; fi; \
+	  echo "$* ($$place): pass, $$reports $$noun with the fault, none without"; \
+	else \
+	  echo "$* ($$place): FAIL, $$why"; \
+	fi > $(ASSERT_DIR)/$*.result
+
+# All cases, then one line each and the verdict. A case without a result line of its own, and an assertion of
+# the RTL without a case, fail the check.
+check-assertions:
+	@mkdir -p $(ASSERT_DIR)
+	@rm -f $(addprefix $(ASSERT_DIR)/,$(addsuffix .result,$(ASSERT_NAMES)))
+	@-$(MAKE) --no-print-directory -k -j $(ASSERT_JOBS) $(addprefix assert-case-,$(ASSERT_NAMES))
+	@{ \
+	  for name in $(ASSERT_NAMES); do \
+	    result=$(ASSERT_DIR)/$$name.result; \
+	    if [ ! -s $$result ]; then echo "$$name: FAIL, no result"; \
+	    elif grep -q "^$$name (rtl/[a-z_]*\.sv:[0-9]*): \(pass\|FAIL\)" $$result; then head -n 1 $$result; \
+	    else echo "$$name: FAIL, unparsed result"; fi; \
+	  done; \
+	  for place in $$(grep -n 'assert property' rtl/*.sv | cut -d: -f1,2); do \
+	    case " $(foreach case,$(ASSERT_CASES),rtl/$(call assert_field,$(word 1,$(subst :, ,$(case))),2).sv:$(lastword $(subst :, ,$(case)))) " in \
+	      *" $$place "*) ;; \
+	      *) echo "$$place: FAIL, no case" ;; \
+	    esac; \
+	  done; \
+	} > $(ASSERT_DIR)/assertions.rpt
+	@if [ $$(grep -c ': pass, ' $(ASSERT_DIR)/assertions.rpt) -eq $(words $(ASSERT_NAMES)) ] \
+	  && ! grep -q ': FAIL' $(ASSERT_DIR)/assertions.rpt; then \
+	  echo "CHECK PASS assertions" >> $(ASSERT_DIR)/assertions.rpt; \
+	else \
+	  echo "CHECK FAIL assertions" >> $(ASSERT_DIR)/assertions.rpt; \
+	fi
+	@cat $(ASSERT_DIR)/assertions.rpt
+	@grep -qx "CHECK PASS assertions" $(ASSERT_DIR)/assertions.rpt
