@@ -159,6 +159,7 @@ ASSERT_CASES := \
   no_write_back_during_clear:pnc_tap_seq:223
 
 ASSERT_NAMES := $(foreach case,$(ASSERT_CASES),$(word 1,$(subst :, ,$(case))))
+ASSERT_PLACES := $(foreach case,$(ASSERT_CASES),rtl/$(word 2,$(subst :, ,$(case))).sv:$(word 3,$(subst :, ,$(case))))
 assert_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(ASSERT_CASES))))
 
 .PHONY: check-assertions
@@ -167,7 +168,7 @@ assert_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(ASSERT_CASES))))
 # "ERROR: FILE:LINE: [ProcAssertFail] ..." followed by a line with its scope, which ends in the label.
 assert-case-%:
 	@mkdir -p $(ASSERT_DIR)
-	@rm -f $(ASSERT_DIR)/$*.result $(ASSERT_DIR)/$*.fault.log $(ASSERT_DIR)/$*.quiet.log
+	@rm -f $(addprefix $(ASSERT_DIR)/$*.,result f fault.log fault.status quiet.log quiet.status)
 	@unit=$(call assert_field,$*,2); line=$(call assert_field,$*,3); place=rtl/$$unit.sv:$$line; \
 	printf '%s\n' rtl/pnc_pkg.sv $(ASSERT_FILES_$(call assert_field,$*,2)) tests/assertions/$${unit}_assert_tb.sv \
 	  > $(ASSERT_DIR)/$*.f; \
@@ -189,8 +190,8 @@ assert-case-%:
 	quiet_report=$$(grep -m 1 -E '^(ERROR|FATAL)' $$quiet_log 2>/dev/null); \
 	if [ -n "$$label" ] && [ "$$label" != "$*" ]; then why="line $$line holds $$label, not this case's assertion"; \
 	elif ! echo "$$source" | grep -q 'assert property'; then why="no assertion at $$place"; \
-	elif [ ! -s $$fault_log ]; then why="no log of the fault run"; \
 	elif [ "$$fault_status" = 124 ]; then why="fault run timed out"; \
+	elif [ ! -s $$fault_log ]; then why="no log of the fault run"; \
 	elif [ "$$fault_status" = 0 ]; then why="exit 0 with the fault"; \
 	elif [ -z "$$applied" ]; then why="ended before the fault, exit $$fault_status"; \
 	elif [ -n "$$other" ]; then why="other report with the fault: $$other"; \
@@ -198,7 +199,8 @@ assert-case-%:
 	elif [ "$$fired" -lt "$$applied" ]; then why="fired before the fault"; \
 	elif [ -n "$$label" ] && ! grep -q "Scope: .*\.$$label\$$" $$fault_log; then why="log does not name $$label"; \
 	elif ! grep -qx 'CASE END' $$fault_log; then why="fault run did not reach its end"; \
-	elif [ ! -s $$quiet_log ] && [ -z "$$quiet_status" ]; then why="no quiet run"; \
+	elif [ "$$quiet_status" = 124 ]; then why="quiet run timed out"; \
+	elif [ ! -s $$quiet_log ]; then why="no log of the quiet run"; \
 	elif [ "$$quiet_status" != 0 ]; then why="exit $$quiet_status without the fault: $$quiet_report"; \
 	elif [ -n "$$quiet_report" ]; then why="report without the fault: $$quiet_report"; \
 	elif grep -q '^FAULT ' $$quiet_log; then why="quiet run applied the fault"; \
@@ -226,7 +228,7 @@ check-assertions:
 	    else echo "$$name: FAIL, unparsed result"; fi; \
 	  done; \
 	  for place in $$(grep -n 'assert property' rtl/*.sv | cut -d: -f1,2); do \
-	    case " $(foreach case,$(ASSERT_CASES),rtl/$(call assert_field,$(word 1,$(subst :, ,$(case))),2).sv:$(lastword $(subst :, ,$(case)))) " in \
+	    case " $(ASSERT_PLACES) " in \
 	      *" $$place "*) ;; \
 	      *) echo "$$place: FAIL, no case" ;; \
 	    esac; \
