@@ -32,15 +32,18 @@ First round
        ref_tap, ref_hop and ref_update_en carry the 4/3 multicycle, and they
        are captured in the last cycle of each hold. rst_n is not
        resynchronized in the partitions.
-     - assertions in pnc_ref_hist and pnc_part_in, live in every bench run;
+     - assertions in pnc_ref_hist and pnc_part_in, live in every bench run
+       and fired one by one by ``make check-assertions``;
        ``make check-flat`` (run r08: functional mode met at both corners)
    * - R2
      - The error loop and the 4-cycle hold were to be bench assertions, but
        the bench sees only the ports and is rerun on netlists.
      - serious
      - Both are concurrent assertions in the RTL.
-     - every bench run on the RTL with the assertions live; no run injects
-       a fault to fire each assertion
+     - every bench run on the RTL with the assertions live;
+       ``make check-assertions`` breaks the property of each of the 21
+       assertions in its own unit and requires that assertion alone to
+       fire, and the same stimulus without the fault to pass
    * - R3
      - rst_afe_n in mid-set cleared the FIFOs but not set assembly, so the
        next set mixed two acquisitions.

@@ -82,9 +82,8 @@ integrator gates clear through the data path while the reset is held.
   the top bench with the overfull frame runs about 100 s, over the sign-off's
   40 s guideline for all runs together; the workload's activity for the IR
   check holds no glitches, since the netlists run without delays; no run
-  goes from shift mode to functional use, holds a display strobe at its
-  3-cycle minimum or injects a fault to fire each RTL assertion
-  (`doc/design_review.rst`).
+  goes from shift mode to functional use or holds a display strobe at its
+  3-cycle minimum (`doc/design_review.rst`).
 
 ## Release 1.0
 
@@ -115,7 +114,10 @@ levels and the project's own checks (`SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`). `make ci` is the test command: it runs the model checks,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 flow through routing with the route check, the equivalence runs, and
-`signoff run --early` with the floorplan check on the placed designs. The
+`signoff run --early` with the floorplan check on the placed designs.
+`make check-assertions`, which is not part of it, fires each of the 21 RTL
+assertions once in its own unit and runs the same stimulus without the
+fault, in about 2 s. The
 sign-off command `signoff` is a tool the project needs, configured in
 `signoff/`. Synthesis, layout, simulation and equivalence tools, their
 versions and the step each runs are in `tools/README.rst`.
