@@ -119,6 +119,7 @@ activity-broken: $(ACTIVITY_NETLISTS)
 ASSERT_DIR ?= $(or $(BUILD),build)/assertions
 ASSERT_JOBS ?= 4
 ASSERT_TIMEOUT ?= 20
+ASSERT_FAULT ?= +fault
 ASSERT_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 ASSERT_RAM := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -162,7 +163,7 @@ ASSERT_NAMES := $(foreach case,$(ASSERT_CASES),$(word 1,$(subst :, ,$(case))))
 ASSERT_PLACES := $(foreach case,$(ASSERT_CASES),rtl/$(word 2,$(subst :, ,$(case))).sv:$(word 3,$(subst :, ,$(case))))
 assert_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(ASSERT_CASES))))
 
-.PHONY: check-assertions
+.PHONY: check-assertions check-assertions-broken
 
 # One case, both runs, ending in one result line. The simulator reports a failed assertion as
 # "ERROR: FILE:LINE: [ProcAssertFail] ..." followed by a line with its scope, which ends in the label.
@@ -173,7 +174,7 @@ assert-case-%:
 	printf '%s\n' rtl/pnc_pkg.sv $(ASSERT_FILES_$(call assert_field,$*,2)) tests/assertions/$${unit}_assert_tb.sv \
 	  > $(ASSERT_DIR)/$*.f; \
 	for run in fault quiet; do \
-	  if [ $$run = fault ]; then plusarg=+fault; else plusarg=+quiet; fi; \
+	  if [ $$run = fault ]; then plusarg=$(ASSERT_FAULT); else plusarg=+quiet; fi; \
 	  timeout $(ASSERT_TIMEOUT) poppy sim -f $(ASSERT_DIR)/$*.f -DFUNCTIONAL --timescale 1ns/1ps \
 	    --threads 1 --build-threads 1 --top $${unit}_assert_tb --seed 1 +case=$* $$plusarg \
 	    > $(ASSERT_DIR)/$*.$$run.log 2>&1; \
@@ -242,3 +243,9 @@ check-assertions:
 	fi
 	@cat $(ASSERT_DIR)/assertions.rpt
 	@grep -qx "CHECK PASS assertions" $(ASSERT_DIR)/assertions.rpt
+
+# The check must fail when the fault runs get the legal stimulus, every case with its assertion silent
+check-assertions-broken:
+	@! $(MAKE) --no-print-directory check-assertions ASSERT_FAULT=+quiet ASSERT_DIR=$(ASSERT_DIR)/broken > /dev/null 2>&1
+	@test $$(grep -c ': FAIL, exit 0 with the fault' $(ASSERT_DIR)/broken/assertions.rpt) -eq $(words $(ASSERT_NAMES))
+	@grep -x 'CHECK FAIL assertions' $(ASSERT_DIR)/broken/assertions.rpt
