@@ -161,6 +161,8 @@ module pnc_tb;
   bit afe_stopped = 1'b0;
   int afe_stops = 0;
   bit overfull_run = 1'b0;
+  bit short_strobes = 1'b0;
+  int strobe_count = 0;
 
   // REPORT STREAM
   logic [31:0] words [MAX_WORDS];
@@ -531,15 +533,56 @@ module pnc_tb;
   // STROBES AND RESETS
   // Strobes start between clk_dsp edges and stay high over four rising edges.
   task automatic pulse_frame();
-    disp_frame = 1'b1;
-    repeat (5) @(posedge clk_dsp);
-    disp_frame = 1'b0;
+    if (short_strobes) begin
+      pulse_short(1'b1);
+    end else begin
+      disp_frame = 1'b1;
+      repeat (5) @(posedge clk_dsp);
+      disp_frame = 1'b0;
+    end
   endtask
 
   task automatic pulse_line();
-    disp_line = 1'b1;
-    repeat (5) @(posedge clk_dsp);
-    disp_line = 1'b0;
+    if (short_strobes) begin
+      pulse_short(1'b0);
+    end else begin
+      disp_line = 1'b1;
+      repeat (5) @(posedge clk_dsp);
+      disp_line = 1'b0;
+    end
+  endtask
+
+  // Short strobes are high for exactly three clk_dsp periods. Their start
+  // steps through the cycle after a rising edge, the edge itself included,
+  // where the synchronizer may or may not take the first and last sample.
+  localparam int STROBE_PHASES = 6;
+
+  function automatic int strobe_phase(input int index);
+    case (index % STROBE_PHASES)
+      0: return 0;
+      1: return period_eighths / 16;
+      2: return 5 * period_eighths / 16;
+      3: return period_eighths / 2;
+      4: return 13 * period_eighths / 16;
+      default: return period_eighths - 1;
+    endcase
+  endfunction
+
+  task automatic pulse_short(input bit frame);
+    int phase;
+    phase = strobe_phase(strobe_count);
+    strobe_count++;
+    @(posedge clk_dsp);
+    eighths_delay(phase);
+    if (frame)
+      disp_frame = 1'b1;
+    else
+      disp_line = 1'b1;
+    eighths_delay(3 * period_eighths);
+    if (frame)
+      disp_frame = 1'b0;
+    else
+      disp_line = 1'b0;
   endtask
 
   // Releases note their time at once, because an access may start in the
@@ -1555,6 +1598,24 @@ module pnc_tb;
       error("rpt_valid high on scan_clk with no frame filled");
   endtask
 
+  // RUN: SHORT STROBES
+  // The hop case with every strobe at the three-cycle minimum. Each
+  // strobe takes the next start phase, so both strobes meet several phases.
+  // A lost line strobe of the second group shows only in word 3, and a lost
+  // frame strobe at set 200 only in the frame ends. The strobes at sets 120
+  // and 200 and the final one send words 0, 1 to 2, and 3.
+  task automatic run_strobe3();
+    short_strobes = 1'b1;
+    run_case("hop");
+    for (int i = 0; i < word_count && i < 4; i++)
+      if (word_last[i] != (i != 1))
+        error($sformatf("short strobes: word %0d has rpt_last %0d", i, word_last[i]));
+    note($sformatf("%0d strobes of %0.1f ns over %0d start phases", strobe_count,
+                   3.0 * period_ns, STROBE_PHASES));
+    if (strobe_count < 2 * STROBE_PHASES)
+      error($sformatf("only %0d short strobes driven", strobe_count));
+  endtask
+
   // MAIN
   initial begin
     int watchdog_us;
@@ -1594,6 +1655,7 @@ module pnc_tb;
       "rstmid": run_rstmid();
       "rstmin": run_rstmin();
       "cfgreset": run_cfgreset();
+      "strobe3": run_strobe3();
       default: error($sformatf("unknown run %s", test_name));
     endcase
 
