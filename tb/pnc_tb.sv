@@ -163,6 +163,7 @@ module pnc_tb;
   bit overfull_run = 1'b0;
   bit short_strobes = 1'b0;
   int strobe_count = 0;
+  bit shift_active = 1'b0;                          // report stream runs on scan_clk
 
   // REPORT STREAM
   logic [31:0] words [MAX_WORDS];
@@ -314,44 +315,49 @@ module pnc_tb;
     bit ready_next;
     bit reset_seen;
 
-    reset_seen = dsp_reset_event || !rst_dsp_n;
-    dsp_reset_event = 1'b0;
+    // The stream runs on scan_clk in shift mode and is not judged there.
+    if (shift_active) begin
+      pending = 1'b0;
+    end else begin
+      reset_seen = dsp_reset_event || !rst_dsp_n;
+      dsp_reset_event = 1'b0;
 
-    if (init_done && $isunknown(rpt_valid))
-      error("rpt_valid is unknown");
-    if (init_done && rpt_valid === 1'b1 && ($isunknown(rpt_data) || $isunknown(rpt_last)))
-      error("rpt_data or rpt_last unknown while rpt_valid is high");
-    if (dsp_reset_low && !rst_dsp_n && rpt_valid !== 1'b0)
-      error("rpt_valid high while rst_dsp_n is low");
-    dsp_reset_low = !rst_dsp_n;
+      if (init_done && $isunknown(rpt_valid))
+        error("rpt_valid is unknown");
+      if (init_done && rpt_valid === 1'b1 && ($isunknown(rpt_data) || $isunknown(rpt_last)))
+        error("rpt_data or rpt_last unknown while rpt_valid is high");
+      if (dsp_reset_low && !rst_dsp_n && rpt_valid !== 1'b0)
+        error("rpt_valid high while rst_dsp_n is low");
+      dsp_reset_low = !rst_dsp_n;
 
-    if (pending && !reset_seen) begin
-      if (rpt_valid !== 1'b1)
-        error("rpt_valid fell before the word was taken");
-      else if (rpt_data !== pending_data || rpt_last !== pending_last)
-        error($sformatf("report word changed while stalled: %08h/%0d became %08h/%0d",
-                        pending_data, pending_last, rpt_data, rpt_last));
-    end
+      if (pending && !reset_seen) begin
+        if (rpt_valid !== 1'b1)
+          error("rpt_valid fell before the word was taken");
+        else if (rpt_data !== pending_data || rpt_last !== pending_last)
+          error($sformatf("report word changed while stalled: %08h/%0d became %08h/%0d",
+                          pending_data, pending_last, rpt_data, rpt_last));
+      end
 
-    case (ready_mode)
-      0: ready_next = 1'b1;
-      1: ready_next = (rand32() & 32'h3) != 0;
-      default: ready_next = 1'b0;
-    endcase
-    rpt_ready = ready_next;
+      case (ready_mode)
+        0: ready_next = 1'b1;
+        1: ready_next = (rand32() & 32'h3) != 0;
+        default: ready_next = 1'b0;
+      endcase
+      rpt_ready = ready_next;
 
-    pending = 1'b0;
-    if (rpt_valid === 1'b1 && rst_dsp_n) begin
-      if (ready_next) begin
-        if (word_count < MAX_WORDS) begin
-          words[word_count] = rpt_data;
-          word_last[word_count] = rpt_last;
+      pending = 1'b0;
+      if (rpt_valid === 1'b1 && rst_dsp_n) begin
+        if (ready_next) begin
+          if (word_count < MAX_WORDS) begin
+            words[word_count] = rpt_data;
+            word_last[word_count] = rpt_last;
+          end
+          word_count++;
+        end else begin
+          pending = 1'b1;
+          pending_data = rpt_data;
+          pending_last = rpt_last;
         end
-        word_count++;
-      end else begin
-        pending = 1'b1;
-        pending_data = rpt_data;
-        pending_last = rpt_last;
       end
     end
   end
@@ -1570,22 +1576,28 @@ module pnc_tb;
   // the muxes switch while clk_dsp, pclk and scan_clk are all low, so no
   // domain sees a short pulse. pclk keeps its period, so the APB master
   // stays in step with the scan clock.
-  task automatic check_scan_clock();
-    logic [31:0] count;
+  task automatic clocks_low(output bit found);
     int tries;
-
-    apb_read(ADDR_SETS, count);
-    stop_afe_clock();
     tries = 0;
     do begin
       @(negedge clk_dsp);
       #0.5;
       tries++;
     end while ((scan_clk || pclk) && tries < 1000);
-    if (scan_clk || pclk) begin
+    found = !scan_clk && !pclk;
+    if (!found)
       error("no instant found with every clock low");
+  endtask
+
+  task automatic check_scan_clock();
+    logic [31:0] count;
+    bit found;
+
+    apb_read(ADDR_SETS, count);
+    stop_afe_clock();
+    clocks_low(found);
+    if (!found)
       return;
-    end
     scan_mode = 1'b1;
 
     repeat (8) @(negedge pclk);
@@ -1614,6 +1626,113 @@ module pnc_tb;
                    3.0 * period_ns, STROBE_PHASES));
     if (strobe_count < 2 * STROBE_PHASES)
       error($sformatf("only %0d short strobes driven", strobe_count));
+  endtask
+
+  // RUN: SHIFT TO FUNCTIONAL USE
+  // The workload case trains the taps, shift mode then runs with random
+  // scan inputs and random sets on scan_clk, and the case is played again
+  // from a reset. Its report must not depend on anything left by the shift.
+  // A strobe at set 67 releases the first report each time. It also asks for
+  // a hop change at set 128, which neither part reaches.
+  localparam int SHIFT_SETS = 70;
+  localparam int SHIFT_CYCLES = 3000;               // longest chain 1,218 flops
+  localparam int SHIFT_SET_SPACING = 136;           // sets at least 128 cycles apart, so taps update
+
+  task automatic check_case_words(input int count, input string what);
+    if (word_count != count)
+      error($sformatf("%s: %0d report words, expected %0d", what, word_count, count));
+    check_words((word_count < count) ? word_count : count);
+    if (word_count > 0 && !word_last[word_count - 1])
+      error($sformatf("%s: the last word has no rpt_last", what));
+  endtask
+
+  task automatic shift_random(input int cycles);
+    logic [63:0] bits;
+    int position;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge scan_clk);
+      bits = {rand32(), rand32()};
+      scan_in = bits[pnc_pkg::SCAN_CHAINS-1:0];
+      rpt_ready = (rand32() & 32'h1) != 0;
+      if ((rand32() & 32'h3F) == 0)
+        disp_line = !disp_line;
+      if ((rand32() & 32'hFF) == 0)
+        disp_frame = !disp_frame;
+
+      // in-order lines with random samples, so the lanes process and update
+      position = i % SHIFT_SET_SPACING;
+      for (int k = 0; k < 4; k++) begin
+        afe_valid[k] = position < 16;
+        afe_line[k] = 4'(position);
+        afe_data[k] = 12'(rand32());
+      end
+      afe_ref_valid = position == 0;
+      afe_ref_data = 24'(rand32());
+    end
+  endtask
+
+  task automatic run_shiftfunc();
+    bit found;
+    logic [31:0] count_sets, count_overruns, count_discards;
+
+    load_case("workload");
+    if (set_count == 0)
+      return;
+    if (report_count < 1)
+      error("shiftfunc: the workload case is not as the run assumes");
+    for (int n = 0; n < SHIFT_SETS; n++)
+      if (flags[n] != 0)
+        error("shiftfunc: the workload case is not as the run assumes");
+    ready_mode = 1;
+
+    // TRAINED TAPS
+    start_up(1'b1);
+    fork strobe_at(67); join_none
+    play(0, SHIFT_SETS, spacing, 32'hFFFF_FFFF);
+    dsp_wait(300);
+    check_case_words(1, "before shift");
+
+    // SHIFT
+    stop_afe_clock();
+    clocks_low(found);
+    if (!found)
+      return;
+    shift_active = 1'b1;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    shift_random(SHIFT_CYCLES);
+
+    // FUNCTIONAL START
+    // The resets fall in the step that scan_mode falls, with every clock
+    // low, so no functional cycle runs from the shifted state.
+    @(negedge scan_clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    disp_line = 1'b0;
+    disp_frame = 1'b0;
+    drive_idle();
+    clocks_low(found);
+    if (!found)
+      return;
+    scan_mode = 1'b0;
+    rst_dsp_n = 1'b0;
+    rst_afe_n = 1'b0;
+    presetn = 1'b0;
+    shift_active = 1'b0;
+    word_count = 0;
+    expected_sets = 0;
+    restart_afe_clock();
+    start_up(1'b1);
+
+    // SAME CASE AGAIN
+    fork strobe_at(67); join_none
+    play(0, SHIFT_SETS, spacing, 32'hFFFF_FFFF);
+    dsp_wait(300);
+    check_case_words(1, "after shift");
+    read_counters(count_sets, count_overruns, count_discards);
+    if (count_sets !== 32'(SHIFT_SETS) || count_overruns !== 0 || count_discards !== 0)
+      error($sformatf("after shift: SETS %0d OVERRUNS %0d DISCARDS %0d, expected %0d 0 0",
+                      count_sets, count_overruns, count_discards, SHIFT_SETS));
   endtask
 
   // MAIN
@@ -1656,6 +1775,7 @@ module pnc_tb;
       "rstmin": run_rstmin();
       "cfgreset": run_cfgreset();
       "strobe3": run_strobe3();
+      "shiftfunc": run_shiftfunc();
       default: error($sformatf("unknown run %s", test_name));
     endcase
 
