@@ -186,6 +186,8 @@ module pnc_tb;
   realtime apb_release_time = 0;
   realtime pclk_rise_time = 0;
   int apb_release_waits = 0;                        // added by the presetn release, last access
+  int apb_release_waits_high = 0;
+  int apb_cycles = 0;                               // from the access phase, last access
   bit presetn_low = 1'b0;
 
   // HELPERS
@@ -441,6 +443,7 @@ module pnc_tb;
     @(negedge pclk);
     release_wait_states(pclk_rise_time, waits_low, waits_high, before_release);
     apb_release_waits = waits_low;
+    apb_release_waits_high = waits_high;
     apb_penable = 1'b1;
     apb_in_access = 1'b1;
     cycles = 1;
@@ -466,6 +469,7 @@ module pnc_tb;
       cycles++;
     end
     apb_in_access = 1'b0;
+    apb_cycles = cycles;
     apb_done_cycle = dsp_cycles;
     apb_ready_time = $realtime - pclk_period_ns / 2.0;
     if (dsp_resets != resets_before)
@@ -1735,6 +1739,58 @@ module pnc_tb;
                       count_sets, count_overruns, count_discards, SHIFT_SETS));
   endtask
 
+  // RUN: PRESETN RELEASE NEAR A PCLK EDGE
+  // presetn rises 1.0, 0.7, 0.4, 0.1 and 0 ns ahead of a rising pclk edge.
+  // The first access after it is a write or a read of a pclk register whose
+  // setup phase ends on the first, second or third edge from that one, and
+  // its wait states are checked against the release (apb_access).
+  task automatic window_access(input int ahead_tenths, input int setup_edge, input bit write);
+    logic [31:0] value, data;
+    bit slverr, aborted;
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(negedge pclk);
+    value = rand32() & 32'h7;
+    fork
+      begin
+        #9.0;
+        repeat (10 - ahead_tenths) #0.1;
+        release_apb();
+      end
+      begin
+        repeat (setup_edge - 1) @(negedge pclk);
+        apb_access(write, write ? ADDR_CTRL : ADDR_THRESH, value, data, slverr, aborted, 1'b1);
+      end
+    join
+
+    if (slverr || aborted)
+      error($sformatf("first access %0d.%0d ns after presetn: %s", ahead_tenths / 10, ahead_tenths % 10,
+                      aborted ? "aborted" : "PSLVERR"));
+    if (apb_release_waits != ((setup_edge == 1) ? 1 : 0))
+      error($sformatf("first access %0d.%0d ns after presetn: setup phase did not end on edge %0d",
+                      ahead_tenths / 10, ahead_tenths % 10, setup_edge));
+    if (!write && data !== 32'h1000)
+      error($sformatf("THRESH reads %08h in the first access after presetn", data));
+    note($sformatf("presetn %0d.%0d ns ahead, setup on edge %0d, %s: %0d cycles, %0d to %0d allowed",
+                   ahead_tenths / 10, ahead_tenths % 10, setup_edge, write ? "write" : "read", apb_cycles,
+                   PCLK_ACCESS_CYCLES + apb_release_waits, PCLK_ACCESS_CYCLES + apb_release_waits_high));
+    if (write)
+      expect_reg(ADDR_CTRL, value, "CTRL written in the first access after presetn");
+  endtask
+
+  task automatic run_presetnwin();
+    int aheads [5];
+    aheads = '{10, 7, 4, 1, 0};
+    start_up(1'b0);
+    foreach (aheads[i])
+      for (int setup_edge = 1; setup_edge <= 3; setup_edge++) begin
+        window_access(aheads[i], setup_edge, 1'b1);
+        window_access(aheads[i], setup_edge, 1'b0);
+      end
+    expect_reg(ADDR_ID, ID_VALUE, "ID after the releases");
+  endtask
+
   // MAIN
   initial begin
     int watchdog_us;
@@ -1776,6 +1832,7 @@ module pnc_tb;
       "cfgreset": run_cfgreset();
       "strobe3": run_strobe3();
       "shiftfunc": run_shiftfunc();
+      "presetnwin": run_presetnwin();
       default: error($sformatf("unknown run %s", test_name));
     endcase
 
