@@ -140,14 +140,21 @@ First round
        could fall between synchronizer edges.
      - minor
      - Both stay high for at least 3 clk_dsp cycles.
-     - +test=hop with 5-cycle strobes; the 3-cycle minimum is not run
+     - +test=hop with 5-cycle strobes; +test=strobe3 plays the hop case
+       with every strobe exactly 3 cycles long, at six start phases (a
+       simulator run of its own, not in the sign-off's bench, which holds
+       its maximum of 12 runs)
    * - L7
      - A tap clear during a set would be overwritten by the set's
        write-backs, and shift leaves random data in the RAMs.
      - minor
      - A clear waits for the set in progress to drain. Functional use after
-       shift starts with rst_dsp_n and its clear.
-     - +test=clear; no run goes from shift to functional use
+       shift starts with all three resets and the clear after rst_dsp_n
+       (interface note, Resets).
+     - +test=clear; +test=shiftfunc trains the taps, shifts for 3,000
+       scan_clk cycles with random inputs and sets, and plays the same case
+       again after the resets (a simulator run of its own, on the RTL only,
+       where scan_in reaches no flop)
    * - L8
      - The clk_afe side could leave reset before its clock restarted, and
        reset lengths were not tied to the synchronizers.

@@ -508,6 +508,13 @@ the 512 cycles of the clear that follows, sets are dropped; sets beginning
 during the clear count in DISCARDS. In shift mode, scan_mode holds the
 synchronized resets inactive.
 
+Shift leaves arbitrary values in every register and RAM, the configuration
+registers included. Functional use after shift therefore starts like power-up:
+scan_en and scan_mode fall while clk_dsp, pclk and scan_clk are low, and
+rst_dsp_n, rst_afe_n and presetn are asserted in the same step. After the
+releases and the tap clear, the reports are those of a block that was never
+shifted.
+
 Where requests meet
 -------------------
 

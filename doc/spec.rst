@@ -135,8 +135,9 @@ BIST inputs are tied inactive, A_DLY and B_DLY to 1 and the bit mask to all
 ones. The tap RAMs are cleared by hardware after every rst_dsp_n and on an
 APB command. A clear waits until the set in progress has drained (slot 131),
 since that set's write-backs would otherwise land after the clear. Scan shift
-leaves random data in the RAMs, so functional use after shift starts with
-rst_dsp_n and its clear.
+leaves random data in the registers and RAMs, so functional use after shift
+starts with all three resets and the clear that follows rst_dsp_n (interface
+note, Resets).
 
 Clocks and modes
 ----------------
