@@ -30,6 +30,7 @@ functional() {
   step model make model-check
   step assertions make check-assertions
   step assertions_broken make check-assertions-broken
+  step directed make -j 3 sim-strobe3 sim-shiftfunc sim-presetnwin
   function_part >"$out/function_part.txt" 2>&1 &
   local part_pid=$!
   step function_top signoff run signoff/pnc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function_top"
