@@ -251,6 +251,16 @@ counts need a routed database and are empty until a level routes.
      - 0 after rerouting
      - 0
      - 512,891
+   * - r16 repeat of r15
+     - 20a2157
+     - pnc_part
+     - routed, ECO, GDS; whole sign-off PASS (top not run)
+     - +0.135 (sign-off +0.077)
+     - 0
+     - +0.094 (sign-off +0.031)
+     - 0 after rerouting
+     - 0
+     - 444,385
 
 The bench's mutant and coverage figures are in r05, and the random-start diagnosis
 and the register names of pnc_pos are in r10. r14 records the function checks
