@@ -9,15 +9,16 @@ interface) and its clocking, timing plan and floorplan in the specification
 beyond them.
 
 The block is signed off at release 1.1: one ``make signoff`` from a clean
-checkout of commit 20a2157 (run r15) gives SIGNOFF PASS at both levels, and
+checkout of commit e6d3054 (run r17) gives SIGNOFF PASS at both levels, and
 ``signoff/pending`` lists nothing. The figures below come from the release
 run of 1.0 (run r12, commit dbef9aa), one ``make signoff`` from a clean
 checkout on the outline derived at RTL freeze (the specification, Outline at
-RTL freeze), and each names the make target or report that gave it. The two
-runs built the same layout, with the same GDS of both levels, and their
-sign-off and own-check figures agree, apart from the top's mutant draw and
-the static drop, which now takes the workload's activity. A few figures were
-not measured in r12, and their lines say which build or run they come from. The block is 3,580.8 x 1,790.4 um (6.411 mm2), and
+RTL freeze), and each names the make target or report that gave it. Runs r12,
+r15 and r17 built the same layout, with the same GDS of both levels, and
+their sign-off and own-check figures agree, apart from the top's mutant draw
+and the static drop, which since r15 takes the workload's activity. A few
+figures were not measured in r12, and their lines say which build or run
+they come from. The block is 3,580.8 x 1,790.4 um (6.411 mm2), and
 the partitions are 813.6 x 1,627.2 um at x = 206.4, 1,060.0, 1,913.6 and
 2,767.2 um along the south edge (the top's routed DEF and the sign-off's
 figures).

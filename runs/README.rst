@@ -261,10 +261,31 @@ counts need a routed database and are empty until a level routes.
      - 0 after rerouting
      - 0
      - 444,385
+   * - r17 release run of 1.1
+     - e6d3054
+     - pnc_part
+     - routed, ECO, GDS; whole sign-off PASS
+     - +0.135 (sign-off +0.077)
+     - 0
+     - +0.094 (sign-off +0.031)
+     - 0 after rerouting
+     - 0
+     - 444,385
+   * - r17 release run of 1.1
+     - e6d3054
+     - pnc_top
+     - routed, ECO, GDS; whole sign-off PASS
+     - +0.556 (sign-off +0.634)
+     - 0
+     - +0.078 (sign-off +0.088)
+     - 0 after rerouting
+     - 0
+     - 512,891
 
 The bench's mutant and coverage figures are in r05, and the random-start diagnosis
 and the register names of pnc_pos are in r10. r14 records the function checks
 after the bench caught two more of the top's mutants.
 
 Sign-off runs are recorded in ``signoff.csv`` once a whole run has been made; the
-release run r15 wrote the present figures, which equal r12's.
+release run r15 wrote the present figures, which equal r12's, and r17 matched
+them within the record check's 2%.
