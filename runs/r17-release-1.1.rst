@@ -66,7 +66,9 @@ DRC rules and says so in a note; the ordinary runs above ran them and
 passed.
 
 CI (``.ci/run``) ran from a clean clone of the same commit, with an empty
-HOME, beside the release run: 12 passed, 0 failed, in 40 minutes. Its
+HOME, beside the release run: 12 passed, 0 failed, in 40 minutes. It ran
+again, alone, from a clean clone of eb46f5a, which adds only this record and
+the documents: 12 passed, 0 failed, in 34 minutes. Its
 function checks repeat the draws above (top survivors 12, 19, 20 and 32;
 partition survivors 17 and 24).
 
