@@ -281,6 +281,16 @@ counts need a routed database and are empty until a level routes.
      - 0 after rerouting
      - 0
      - 512,891
+   * - r18 stricter antenna deck
+     - e6d3054
+     - both
+     - GDS of r17 checked, 0 violations
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
 
 The bench's mutant and coverage figures are in r05, and the random-start diagnosis
 and the register names of pnc_pos are in r10. r14 records the function checks

@@ -39,7 +39,7 @@ r16, which ran on another machine.
 | clk_dsp setup, slow corner | 8 ns, no negative slack | partition +0.077 ns, top +0.634 ns | sign-off |
 | hold, slow and fast | no negative slack | partition +0.031 ns, top +0.088 ns | sign-off |
 | flat timing across the hierarchy | no negative slack | func setup +0.150 ns slow, hold +0.051 ns fast; shift setup +3.354 ns slow, hold +0.002 ns fast (a front-end input, whose budget in flat timing counts from a mean that includes the partitions' registers); CHECK PASS | own check |
-| router, antenna, DRC, LVS | none | 0 router and antenna violations; DRC and LVS pass at both levels | flow, sign-off |
+| router, antenna, DRC, LVS | none | 0 router and antenna violations; DRC and LVS pass at both levels; the stricter antenna deck finds none (r18) | flow, sign-off, r18 |
 | tap RAM clock offsets | -1.30 ns slow, -0.55 ns fast, within 0.2 ns | -1.443 to -1.476 ns slow, -0.594 to -0.615 ns fast | own check |
 | report RAM clock offsets | the same | -1.405 to -1.408 ns slow, -0.549 to -0.550 ns fast | own check |
 | insertion | 5.1 ns from the port, 2.7 ns from a partition pin | 3.659 ns from the port, 2.316 ns from a partition pin (slow) | own check |
@@ -82,6 +82,17 @@ integrator gates clear through the data path while the reset is held.
   the top bench with the overfull frame runs 106 to 133 s, over the sign-off's
   40 s guideline for all runs together; the workload's activity for the IR
   check holds no glitches, since the netlists run without delays.
+- The tap-word survivor has no test that kills it yet. It writes 0x7FFF_FEFF
+  in place of 0x7FFF_FFFF when a tap of lines 8 to 11 (lane 2 of
+  partition 0) saturates upwards. The reference model, run with the same
+  change, shows that no case saturates a tap of those lines, and that
+  the change moves a saturated tap only below the 16 bits that the filter
+  reads, so it reaches the output only through the filter's rounding.
+  Forced in every lane, it leaves the stress case's report words unchanged,
+  although that case saturates the taps of lines 16 to 63. Two extensions
+  of the stress case, tried in the model only, saturated lines 8 to 11 and
+  then drove them with small references or with single reference impulses,
+  and still gave the same report words. They were not committed.
 - The three directed runs (`make sim-strobe3 sim-shiftfunc sim-presetnwin`)
   run on the RTL only, outside the sign-off's bench, which already holds
   its maximum of 12 runs, so no netlist and no mutant meets them. On the RTL
