@@ -92,7 +92,10 @@ integrator gates clear through the data path while the reset is held.
   although that case saturates the taps of lines 16 to 63. Two extensions
   of the stress case, tried in the model only, saturated lines 8 to 11 and
   then drove them with small references or with single reference impulses,
-  and still gave the same report words. They were not committed.
+  and still gave the same report words. With the impulses, the filter output
+  of those lines differed by one in two to four sets, which the report,
+  holding only the peak line and its neighbours, did not show. The
+  extensions were not committed.
 - The three directed runs (`make sim-strobe3 sim-shiftfunc sim-presetnwin`)
   run on the RTL only, outside the sign-off's bench, which already holds
   its maximum of 12 runs, so no netlist and no mutant meets them. On the RTL
