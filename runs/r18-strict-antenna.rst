@@ -31,5 +31,6 @@ partition, about 12 minutes each.
 
 Nothing was changed. The deck was not seen to fail on a bad input, and it
 is not part of ``make signoff``, so it is not repeated on later layouts.
-Two earlier attempts on the same inputs were cut off before they wrote a
-report.
+The deck ran three times on the same inputs. It writes its report beside
+the GDS, so the first two reports were overwritten by the third, whose
+figures are given here.
