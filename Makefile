@@ -183,3 +183,4 @@ include tools/sim.mk
 include tools/checks.mk
 include scripts/checks.mk
 include ci.mk
+include eco/line_mask/eco.mk
