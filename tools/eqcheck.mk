@@ -5,6 +5,7 @@ EQ_THREADS ?= 4
 EQ_WALL ?= 3600
 LEVEL ?= pnc_part
 EQ_DIR ?= build/$(LEVEL)/equiv
+EQ_STAGES_DIR ?= build/$(LEVEL)/synth/stages
 EQ_RTL ?= rtl/pnc_pkg.sv $(filter-out rtl/pnc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # The latest layout of the level, latest stage first, unless NETLIST names a netlist
@@ -31,7 +32,7 @@ define equiv_run
 	$(EQ_GATESYN) ref --top $(LEVEL) $(addprefix --lib ,$(EQ_LIBS)) $(EQ_BOXES) --remove-port scan_out \
 	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(EQ_RTL) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
 	python3 tools/eqcheck_job.py --level $(LEVEL) --netlist $(1)/layout.v --dir $(1) \
-	  --stages build/$(LEVEL)/synth/stages $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --stages $(EQ_STAGES_DIR) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --wall $(EQ_WALL) --threads $(EQ_THREADS)
 	$(2)
 	@cd $$(realpath $(1)) || exit 1; start=$$(date +%s); \

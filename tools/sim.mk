@@ -24,11 +24,12 @@ sim-random: $(addprefix sim-random-,$(SIM_RUNS))
 
 # FILE LIST
 # RTL and bench files come from design.json, so the list never falls behind it.
-$(SIM_DIR)/files.f: design.json
+SIM_DESIGN ?= design.json
+$(SIM_DIR)/files.f: $(SIM_DESIGN)
 	mkdir -p $(SIM_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["files"]))' > $@
 	printf '%s\n' $(SIM_MODELS) >> $@
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' >> $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))' >> $@
 
 # RUNS
 # A run passes when the simulator exits 0 and its last line is BENCH PASS.
@@ -71,7 +72,8 @@ $(addprefix sim-random-,$(SIM_RUNS)): sim-random-%: $(SIM_DIR)/files.f
 # are not counted.
 ACTIVITY_DIR ?= $(BUILD)/checks/activity
 ACTIVITY_THREADS ?= 3
-ACTIVITY_NETLISTS := $(PART)/final/final.v $(TOP)/final/final.v
+ACTIVITY_NETLISTS ?= $(PART)/final/final.v $(TOP)/final/final.v
+ACTIVITY_SOURCES ?= rtl/pnc_pkg.sv tb/pnc_tb.sv
 
 .PHONY: activity activity-broken
 activity: $(ACTIVITY_DIR)/workload.saif
@@ -94,11 +96,11 @@ activity_run = rm -f $(2) $(2).part; \
   fi
 
 # The run is redone when the content of its inputs changes, not their dates
-$(ACTIVITY_DIR)/workload.sum: $(ACTIVITY_NETLISTS) tb/pnc_tb.sv rtl/pnc_pkg.sv $(wildcard tests/cases/workload/*.hex) FORCE
+$(ACTIVITY_DIR)/workload.sum: $(ACTIVITY_NETLISTS) $(ACTIVITY_SOURCES) $(wildcard tests/cases/workload/*.hex) FORCE
 	$(stamp)
 $(ACTIVITY_DIR)/workload.saif: $(ACTIVITY_DIR)/workload.sum
 	@mkdir -p $(@D)
-	printf '%s\n' $(SIM_MODELS) rtl/pnc_pkg.sv $(ACTIVITY_NETLISTS) tb/pnc_tb.sv > $(@D)/workload.f
+	printf '%s\n' $(SIM_MODELS) $(firstword $(ACTIVITY_SOURCES)) $(ACTIVITY_NETLISTS) $(wordlist 2,9,$(ACTIVITY_SOURCES)) > $(@D)/workload.f
 	@$(call activity_run,$(@D),$@)
 
 # The run must fail on a top netlist that leaves bit 0 of the report data undriven
@@ -117,6 +119,7 @@ activity-broken: $(ACTIVITY_NETLISTS)
 # Each case runs twice: with +fault it must exit non-zero and report that assertion alone, after the fault;
 # without it, the same stimulus must exit 0 with no report.
 ASSERT_DIR ?= $(or $(BUILD),build)/assertions
+ASSERT_RTL ?= rtl
 ASSERT_JOBS ?= 4
 ASSERT_TIMEOUT ?= 20
 ASSERT_FAULT ?= +fault
@@ -125,13 +128,13 @@ ASSERT_RAM := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # Sources of each unit after the package, then its testbench tests/assertions/UNIT_assert_tb.sv
-ASSERT_FILES_pnc_demod := rtl/pnc_clk_gate.sv rtl/pnc_demod.sv $(ASSERT_CELLS)
-ASSERT_FILES_pnc_lane := rtl/pnc_clk_gate.sv rtl/pnc_tap_ram.sv rtl/pnc_lane.sv $(ASSERT_RAM) $(ASSERT_CELLS)
-ASSERT_FILES_pnc_part_in := rtl/pnc_clk_gate.sv rtl/pnc_part_in.sv $(ASSERT_CELLS)
-ASSERT_FILES_pnc_tap_seq := rtl/pnc_tap_seq.sv
-ASSERT_FILES_pnc_set_ctrl := rtl/pnc_set_ctrl.sv
-ASSERT_FILES_pnc_ref_hist := rtl/pnc_sync2.sv rtl/pnc_divider.sv rtl/pnc_nco.sv rtl/pnc_hop_sched.sv \
-  rtl/pnc_set_ctrl.sv rtl/pnc_ref_hist.sv
+ASSERT_FILES_pnc_demod := $(ASSERT_RTL)/pnc_clk_gate.sv $(ASSERT_RTL)/pnc_demod.sv $(ASSERT_CELLS)
+ASSERT_FILES_pnc_lane := $(ASSERT_RTL)/pnc_clk_gate.sv $(ASSERT_RTL)/pnc_tap_ram.sv $(ASSERT_RTL)/pnc_lane.sv $(ASSERT_RAM) $(ASSERT_CELLS)
+ASSERT_FILES_pnc_part_in := $(ASSERT_RTL)/pnc_clk_gate.sv $(ASSERT_RTL)/pnc_part_in.sv $(ASSERT_CELLS)
+ASSERT_FILES_pnc_tap_seq := $(ASSERT_RTL)/pnc_tap_seq.sv
+ASSERT_FILES_pnc_set_ctrl := $(ASSERT_RTL)/pnc_set_ctrl.sv
+ASSERT_FILES_pnc_ref_hist := $(ASSERT_RTL)/pnc_sync2.sv $(ASSERT_RTL)/pnc_divider.sv $(ASSERT_RTL)/pnc_nco.sv $(ASSERT_RTL)/pnc_hop_sched.sv \
+  $(ASSERT_RTL)/pnc_set_ctrl.sv $(ASSERT_RTL)/pnc_ref_hist.sv
 
 # CASES
 # Name, unit and line of the assertion in rtl/UNIT.sv. A labelled assertion's case carries its label as the
@@ -160,7 +163,7 @@ ASSERT_CASES := \
   no_write_back_during_clear:pnc_tap_seq:223
 
 ASSERT_NAMES := $(foreach case,$(ASSERT_CASES),$(word 1,$(subst :, ,$(case))))
-ASSERT_PLACES := $(foreach case,$(ASSERT_CASES),rtl/$(word 2,$(subst :, ,$(case))).sv:$(word 3,$(subst :, ,$(case))))
+ASSERT_PLACES := $(foreach case,$(ASSERT_CASES),$(ASSERT_RTL)/$(word 2,$(subst :, ,$(case))).sv:$(word 3,$(subst :, ,$(case))))
 assert_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(ASSERT_CASES))))
 
 .PHONY: check-assertions check-assertions-broken
@@ -170,8 +173,8 @@ assert_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(ASSERT_CASES))))
 assert-case-%:
 	@mkdir -p $(ASSERT_DIR)
 	@rm -f $(addprefix $(ASSERT_DIR)/$*.,result f fault.log fault.status quiet.log quiet.status)
-	@unit=$(call assert_field,$*,2); line=$(call assert_field,$*,3); place=rtl/$$unit.sv:$$line; \
-	printf '%s\n' rtl/pnc_pkg.sv $(ASSERT_FILES_$(call assert_field,$*,2)) tests/assertions/$${unit}_assert_tb.sv \
+	@unit=$(call assert_field,$*,2); line=$(call assert_field,$*,3); place=$(ASSERT_RTL)/$$unit.sv:$$line; \
+	printf '%s\n' $(ASSERT_RTL)/pnc_pkg.sv $(ASSERT_FILES_$(call assert_field,$*,2)) tests/assertions/$${unit}_assert_tb.sv \
 	  > $(ASSERT_DIR)/$*.f; \
 	for run in fault quiet; do \
 	  if [ $$run = fault ]; then plusarg=$(ASSERT_FAULT); else plusarg=+quiet; fi; \
@@ -180,7 +183,7 @@ assert-case-%:
 	    > $(ASSERT_DIR)/$*.$$run.log 2>&1; \
 	  echo $$? > $(ASSERT_DIR)/$*.$$run.status; \
 	done; \
-	source=$$(sed -n "$${line}p" rtl/$$unit.sv); \
+	source=$$(sed -n "$${line}p" $(ASSERT_RTL)/$$unit.sv); \
 	label=$$(echo "$$source" | sed -n 's/^ *\([A-Za-z0-9_]*\): *assert property.*/\1/p'); \
 	fault_log=$(ASSERT_DIR)/$*.fault.log; quiet_log=$(ASSERT_DIR)/$*.quiet.log; \
 	fault_status=$$(cat $(ASSERT_DIR)/$*.fault.status 2>/dev/null); \
@@ -225,10 +228,10 @@ check-assertions:
 	  for name in $(ASSERT_NAMES); do \
 	    result=$(ASSERT_DIR)/$$name.result; \
 	    if [ ! -s $$result ]; then echo "$$name: FAIL, no result"; \
-	    elif grep -q "^$$name (rtl/[a-z_]*\.sv:[0-9]*): \(pass\|FAIL\)" $$result; then head -n 1 $$result; \
+	    elif grep -q "^$$name ($(ASSERT_RTL)/[a-z_]*\.sv:[0-9]*): \(pass\|FAIL\)" $$result; then head -n 1 $$result; \
 	    else echo "$$name: FAIL, unparsed result"; fi; \
 	  done; \
-	  for place in $$(grep -n 'assert property' rtl/*.sv | cut -d: -f1,2); do \
+	  for place in $$(grep -n 'assert property' $(ASSERT_RTL)/*.sv | cut -d: -f1,2); do \
 	    case " $(ASSERT_PLACES) " in \
 	      *" $$place "*) ;; \
 	      *) echo "$$place: FAIL, no case" ;; \
