@@ -1,4 +1,8 @@
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
+
+# The top's routed layout that the checks judge: the released one, or the ECO's with the released partition
+TOP_FINAL ?= $(TOP)/final
+export CHECK_TOP_FINAL := $(TOP_FINAL)
 CHECK_OPENROAD ?= $(OPENROAD) -threads 4 -exit -no_splash
 CHECK_CORNERS := slow fast
 CHECK_LEVELS := pnc_part pnc_top
@@ -58,7 +62,7 @@ check-insertion-broken: $(PART)/layout/cts.def
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach ram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(ram).lef) \
   $(PART)/views/pnc_part.lef
-repaired = $(firstword $(wildcard $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/layout/groute.def $(BUILD)/$(1)/layout/repair.def))
+repaired = $(firstword $(wildcard $(if $(filter pnc_top,$(1)),$(TOP_FINAL),$(BUILD)/$(1)/final)/final.def $(BUILD)/$(1)/layout/groute.def $(BUILD)/$(1)/layout/repair.def))
 
 .PHONY: check-hold check-hold-broken
 checks: check-hold
@@ -82,7 +86,8 @@ check-hold-broken: $(PART)/layout/cts.def
 CHECK_STA ?= sta -threads 2 -exit -no_splash
 CHECK_MODES := func shift
 FLAT_TIMEOUT ?= 1800                          # seconds a session, after which the case fails
-flat_input = $(if $(wildcard $(BUILD)/$(1)/final/final.v),$(BUILD)/$(1)/final/$(2),$(CHECKS)/flat/$(1)_cts$(suffix $(2)))
+level_final = $(if $(filter pnc_top,$(1)),$(TOP_FINAL),$(BUILD)/$(1)/final)
+flat_input = $(if $(wildcard $(call level_final,$(1))/final.v),$(call level_final,$(1))/$(2),$(CHECKS)/flat/$(1)_cts$(suffix $(2)))
 
 .PHONY: check-flat check-flat-broken
 checks: check-flat
@@ -90,7 +95,7 @@ checks: check-flat
 define flat_sessions
 	@mkdir -p $(CHECKS)/flat
 	@for level in $(CHECK_LEVELS); do \
-	  if [ ! -f $(BUILD)/$$level/final/final.v ]; then for corner in $(CHECK_CORNERS); do \
+	  if [ ! -f $$( [ $$level = pnc_top ] && echo $(TOP_FINAL) || echo $(BUILD)/$$level/final )/final.v ]; then for corner in $(CHECK_CORNERS); do \
 	    env LEVEL=$$level CORNER=$$corner DEF=$(BUILD)/$$level/layout/cts.def OUT_NETLIST=$(CHECKS)/flat/$${level}_cts.v \
 	      OUT_SPEF=$(CHECKS)/flat/$${level}_cts_$$corner.spef \
 	      $(CHECK_OPENROAD) scripts/checks/level_views.tcl > $(CHECKS)/flat/$${level}_cts_$$corner.log 2>&1; \
@@ -105,7 +110,7 @@ define flat_sessions
 	done; done; wait
 endef
 flat_cases = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode):$(corner):$(1)/$(mode)_$(corner).txt:$(1)/$(mode)_$(corner).log))
-flat_note = Flat timing of pnc_top with u_part0 to u_part3: $(foreach level,$(CHECK_LEVELS),$(level) $(if $(wildcard $(BUILD)/$(level)/final/final.v),routed with extracted parasitics,at clock tree with placement estimates);)
+flat_note = Flat timing of pnc_top with u_part0 to u_part3: $(foreach level,$(CHECK_LEVELS),$(level) $(if $(wildcard $(call level_final,$(level))/final.v),routed with extracted parasitics from $(call level_final,$(level)),at clock tree with placement estimates);)
 
 check-flat:
 	$(call flat_sessions,$(CHECKS)/flat,$(call flat_input,pnc_part,final.v))

@@ -5,7 +5,11 @@ set level $::env(LEVEL)
 set corner $::env(CORNER)
 
 # DATABASE
-set final build/$level/final/final.def
+set folder build/$level/final
+if {$level eq "pnc_top" && [info exists ::env(CHECK_TOP_FINAL)]} {
+  set folder $::env(CHECK_TOP_FINAL)
+}
+set final $folder/final.def
 if {[info exists ::env(DEF)]} {
   set def $::env(DEF)
 } elseif {[file exists $final]} {
@@ -17,7 +21,7 @@ set spef ""
 if {[info exists ::env(SPEF)]} {
   set spef $::env(SPEF)
 } elseif {$def eq $final} {
-  set spef build/$level/final/${level}_$corner.spef
+  set spef $folder/${level}_$corner.spef
 }
 foreach file [concat $def $spef] {
   if {![file exists $file]} {
