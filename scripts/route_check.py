@@ -23,8 +23,10 @@ def main():
     build, pending = Path(sys.argv[1]), sys.argv[2]
     keys = pending_keys(pending)
     failures = []
-    for level in ("pnc_part", "pnc_top"):
-        reports = build / level / "reports"
+    folders = [(level, build / level) for level in ("pnc_part", "pnc_top")]
+    folders += [(name, Path(folder)) for name, folder in (argument.split("=", 1) for argument in sys.argv[3:])]
+    for level, folder in folders:
+        reports = folder / "reports"
         wns_text = (reports / "eco_wns.rpt").read_text()
         setup = re.search(r"worst slack max (\S+)", wns_text)
         hold = re.search(r"worst slack min (\S+)", wns_text)

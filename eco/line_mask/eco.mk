@@ -45,3 +45,45 @@ eco-registers-broken: $(TOP)/synth/synth.v $(ECO)/synth/synth.v
 	! python3 eco/line_mask/compare_registers.py --report $(ECO)/checks/registers_broken.rpt \
 	  $(TOP)/synth/synth.v $(ECO)/checks/renamed.v
 	grep -E '^renamed|^CHECK FAIL' $(ECO)/checks/registers_broken.rpt
+
+# ECO ON THE RELEASED ROUTED TOP
+# The logic step copies the changed cones into the released database and places, clocks and stitches the new
+# cells; the routing step repairs the new cells and routes incrementally. Neither rebuilds the partition.
+ECO_LAYOUT := eco/line_mask/load.tcl flow/settings.tcl
+.PHONY: eco-logic eco-route eco-gds eco-picture
+
+$(ECO)/stamps/logic.sum: $(TOP)/layout/eco.odb $(TOP)/synth/synth.v $(ECO)/synth/synth.v $(ECO)/reports/registers.rpt \
+  eco/line_mask/cones.py eco/line_mask/logic.tcl $(ECO_LAYOUT) FORCE
+	$(stamp)
+$(ECO)/layout/logic.odb: $(ECO)/stamps/logic.sum
+	$(call pnr,eco/line_mask,logic,eco/line_mask/logic.tcl)
+eco-logic: $(ECO)/layout/logic.odb
+
+$(ECO)/stamps/route.sum: $(ECO)/layout/logic.odb eco/line_mask/route.tcl flow/parasitics.tcl $(PART_VIEWS) $(ECO_LAYOUT) FORCE
+	$(stamp)
+$(ECO)/final/final.odb: $(ECO)/stamps/route.sum
+	$(call pnr,eco/line_mask,route,eco/line_mask/route.tcl)
+eco-route: $(ECO)/final/final.odb
+
+$(ECO)/final/final.gds: $(ECO)/final/final.odb eco/line_mask/gds.py $(PART)/views/pnc_part.gds
+	$(KLAYOUT) -zz -r eco/line_mask/gds.py > $(ECO)/logs/gds.log 2>&1 || { tail -n 20 $(ECO)/logs/gds.log; exit 1; }
+eco-gds: $(ECO)/final/final.gds
+
+$(ECO)/pictures/route.png: $(ECO)/final/final.odb eco/line_mask/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash eco/line_mask/picture.tcl > /dev/null
+eco-picture: $(ECO)/pictures/route.png
+
+# RELEASE 1.1 UNCHANGED
+# The released GDS of both levels must come out of make bit for bit
+.PHONY: check-release-gds check-release-gds-broken
+check-release-gds: $(PART)/final/final.gds $(TOP)/final/final.gds
+	$(SHA256) -c runs/release-1.1.sha256
+
+# The comparison must fail on a top GDS with one byte changed
+check-release-gds-broken: $(PART)/final/final.gds $(TOP)/final/final.gds
+	@mkdir -p $(ECO)/checks/release
+	cp $(PART)/final/final.gds $(ECO)/checks/release/pnc_part.gds
+	{ head -c -1 $(TOP)/final/final.gds; printf 'x'; } > $(ECO)/checks/release/pnc_top.gds
+	sed -e 's| build/pnc_part/final/final.gds| $(ECO)/checks/release/pnc_part.gds|' \
+	  -e 's| build/pnc_top/final/final.gds| $(ECO)/checks/release/pnc_top.gds|' runs/release-1.1.sha256 > $(ECO)/checks/release/sums
+	! $(SHA256) -c $(ECO)/checks/release/sums
