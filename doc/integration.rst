@@ -519,3 +519,69 @@ is timed on its chain's functional clock and the scan outputs are bounded by
 one clock domain. The shift simulation through every chain (``make
 check-scan``, ``build/checks/scan_shift.rpt``) passes at both levels in the
 release run.
+
+Revision 2
+----------
+
+Revision 2 adds the line mask of the interface note (Vilnius-PNC interface,
+Line mask) as an ECO on the routed top of release 1.1 (the specification,
+Revision 2: line mask). Nothing changes at the ports, pins, pin order,
+outline or supply straps, and the cell keeps the name ``pnc_top``, so the
+chip takes revision 2 by exchanging the views alone.
+
+``make handoff`` writes the revised top's views into
+``build/handoff/pnc_top_line_mask/``, beside those of release 1.1.
+Integration takes the following from there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - made from
+     - corner
+   * - database and DEF
+     - the released top's routed database after the line-mask ECO
+     - none
+   * - GDS
+     - the DEF merged with the kit's cell and RAM layouts and with release
+       1.1's partition GDS, without time stamps
+     - none
+   * - LEF
+     - abstract of the ECO database, made as for release 1.1
+     - none
+   * - Liberty
+     - timing model of the ECO database, functional mode
+     - slow, typ, fast
+   * - netlist
+     - the ECO database, with the mask's flops in the scan chains
+     - none
+   * - SPEF
+     - one extraction of the ECO database, scaled as for release 1.1
+     - slow, typ, fast
+   * - SDC
+     - the unchanged committed constraints of each mode, with their port
+       budgets resolved on the ECO database at each corner
+     - slow, typ, fast
+
+The partitions are release 1.1's. The revised top is built on their views
+and GDS in ``build/handoff/pnc_part/``, which a flat timing run of the chip
+reads as before.
+
+Note the following about revision 2:
+
+- apb_pwdata[31:25] were read by no register in release 1.1 and now reach
+  the line mask. In release 1.1's Liberty and LEF they have no timing arc
+  and no antenna area. In the revised views they gain an input load, setup
+  and hold checks on pclk and gate antenna area, and they keep the 9 ns
+  budget of the other ``apb_`` inputs.
+- The block keeps its 21 chains. The 128 pclk flops of the mask join chain
+  17, and its 128 clk_dsp flops join chains 18 to 20.
+- The figures in the sections above were measured on release 1.1 and do not
+  stand for revision 2.
+
+Software tells the revisions apart by ID, which reads 0x504E4302 in revision
+2 and 0x504E4301 in release 1.1. A driver for both reads ID before it writes
+LINE_MASK0 or LINE_MASK1, because release 1.1 answers those addresses with
+PSLVERR.
+When it moves the mask, it sets the new bits before it clears the old ones
+(Vilnius-PNC interface, Line mask).

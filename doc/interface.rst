@@ -9,6 +9,10 @@ and registers of ``pnc_top``, and at the ports of the hardened partition
 ``pnc_part``, fully enough to verify the block from them. The reference model
 (``model/pnc_model.py``) implements every arithmetic rule below bit for bit.
 
+Two revisions are in use. Revision 1 is the block of release 1.1. Revision 2
+adds a line mask that takes chosen sense lines out of the position search.
+Every rule below holds for both revisions unless it is marked as revision 2.
+
 We call one sample of every line plus one reference word a *set*. Sets are
 numbered n in the order in which the lanes process them.
 
@@ -273,7 +277,8 @@ Position and report words
 
 At every symbol end the top takes the 64 lines' dem_i and dem_q:
 
-- m(L) = |dem_i| + |dem_q| (unsigned 25 bits), for global line L.
+- m(L) = |dem_i| + |dem_q| (unsigned 25 bits), for global line L. In
+  revision 2 a masked line has m(L) = 0 (Line mask, below).
 - The peak line pk is the lowest L with the largest m.
 - mL = m(pk-1), or 0 at pk = 0. mR = m(pk+1), or 0 at pk = 63.
 - den = m(pk) - min(mL, mR) and num = 128 (mR - mL).
@@ -306,6 +311,43 @@ The report word of the symbol is written with CTRL.RPT_EN = 1:
 
 One word per symbol and a shortest symbol of 64 sets give at most 255 words
 in a 60 Hz frame at the full rate of 977 kS/s.
+
+Line mask (revision 2)
+----------------------
+
+LINE_MASK0 and LINE_MASK1 hold one bit for each global line. Line L is bit L
+of LINE_MASK0 for L < 32 and bit L - 32 of LINE_MASK1 otherwise, and a set
+bit masks the line. The mask acts on the position search alone. A masked line
+is still cancelled and demodulated, and its pen estimate p is formed as
+before.
+
+- A masked line counts as m(L) = 0 in the peak search, in PRESENT and in MAG.
+  The lowest L still wins a tie.
+- A masked neighbour of the peak takes the value of the other neighbour. With
+  mL and mR formed as above, mL is replaced by mR where line pk - 1 is
+  masked, and mR is replaced by mL where line pk + 1 is masked, both from the
+  values before either replacement. A masked line already reads 0, so the
+  value taken is 0 where the other neighbour is masked too or off the edge.
+- num is therefore 0 whenever a neighbour of the peak is masked, and
+  pos = 256 pk. With line 32 masked and the peak on line 31, for example,
+  POS is 7,936 whatever m(30) is.
+- With every line masked, every m(L) is 0, so pk = 0 and POS and MAG are 0.
+  PRESENT is 1 only with THRESH = 0. BIT still gives the sign of dem_i of
+  line 0, and HOP the hop of the symbol.
+
+Each report uses one whole mask, the copy held in clk_dsp when the symbol's
+first demodulated line reaches the position unit. That happens after the
+symbol's last set ends and before its report word is written. A mask copy
+that lands before the last set ends is therefore used by that symbol, and one
+that lands after the report word is written is used from the next symbol on.
+A copy that lands in between is listed under Where requests meet.
+
+The two words are written by separate accesses and can reach clk_dsp in
+separate copies, so a symbol may see the new value of one word with the old
+value of the other. Software must therefore set new mask bits before it
+clears old ones. To move the mask from line 31 to line 32, it writes
+LINE_MASK1 = 0x1 first and LINE_MASK0 = 0 second, so that a symbol between
+the two copies has both lines masked rather than neither.
 
 Report stream and frames
 ------------------------
@@ -352,7 +394,7 @@ no effect and return 0, without PSLVERR, and complete in the pclk domain.
    * - 0x000
      - ID
      - RO
-     - 0x504E4301
+     - 0x504E4301, or 0x504E4302 in revision 2
      - identification
    * - 0x004
      - CTRL
@@ -399,6 +441,16 @@ no effect and return 0, without PSLVERR, and complete in the pclk domain.
      - RW
      - 0x1000
      - [24:0] presence threshold on m(pk)
+   * - 0x034
+     - LINE_MASK0
+     - RW
+     - 0
+     - [31:0] mask of lines 0 to 31 (revision 2)
+   * - 0x038
+     - LINE_MASK1
+     - RW
+     - 0
+     - [31:0] mask of lines 32 to 63 (revision 2)
    * - 0x040
      - CMD
      - WO
@@ -435,11 +487,14 @@ no effect and return 0, without PSLVERR, and complete in the pclk domain.
      - 0
      - buffers that reached 256 words and dropped a report
 
-Configuration registers (0x004 to 0x030) live in the pclk domain and read
-back their written value. clk_dsp holds a copy of all of them, replaced as
-one set after every configuration write, after presetn releases and after
-rst_dsp_n releases. A copy reaches clk_dsp within 16 pclk cycles of the write
-completing, and sets taken by the lanes after that use it.
+Configuration registers (0x004 to 0x030, and in revision 2 the line mask at
+0x034 and 0x038) live in the pclk domain and read back their written value.
+clk_dsp holds a copy of all of them, replaced as one set after every
+configuration write, after presetn releases and after rst_dsp_n releases. A
+copy reaches clk_dsp within 16 pclk cycles of the write completing, and sets
+taken by the lanes after that use it. The position unit takes the line mask
+from that copy once per symbol (Line mask). In revision 1, 0x034 and 0x038
+are unmapped.
 
 A CMD write with CLEAR = 1 requests a tap clear: all 512 words of every tap
 RAM, or with ONE_HOP = 1 the 128 words of hop HOP. The clear waits until the
@@ -545,6 +600,10 @@ Where requests meet
      - the access ends with PSLVERR
    * - presetn during a configuration transfer
      - the copy takes the reset values sent after release
+   * - line-mask copy landing after a symbol's last set ends and before its
+       report word is written (revision 2)
+     - the order is free, and the report uses the old or the new mask whole,
+       never a mix of the two
 
 Partition ports
 ---------------
@@ -608,3 +667,33 @@ the cycle after smp_set_done, and starts no set during a clear. A clear
 takes 512 or 128 cycles from the cycle after ref_clear, and one of 512 cycles
 follows every release of rst_n. The dem words of a symbol start within 64
 cycles after the last set of the symbol ends.
+
+Differences from revision 1
+---------------------------
+
+Revision 2 changes the register block and the position unit of the top
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 1
+     - revision 2
+   * - ID
+     - 0x504E4301
+     - 0x504E4302
+   * - 0x034 and 0x038
+     - unmapped, complete with PSLVERR
+     - LINE_MASK0 and LINE_MASK1
+   * - apb_pwdata[31:25]
+     - read by no register
+     - bits 31:25 of the line mask
+   * - peak search, PRESENT, MAG and POS
+     - every line
+     - masked lines read 0, masked neighbours replaced
+
+The ports, the partitions and their ports, the timing, the resets, the report
+format and every other register are as in revision 1. With both mask
+registers at 0, as after presetn, revision 2 gives the same reports as
+revision 1.

@@ -378,3 +378,131 @@ a synchronizer. Clock gates are sg13g2_slgcp_1 with the test enable on
 scan_en. Flops are swapped for scan flops after the floorplan, and the chains
 are stitched by location after the first global placement. In shift mode
 scan_mode holds the synchronized resets inactive.
+
+Revision 2: line mask
+---------------------
+
+On some panels one sense line is open or shorted. After cancellation it
+shows a large, steady magnitude, wins the peak search in every symbol and
+hides the pen. Revision 2 adds a line mask that takes such lines out of the
+position search (Vilnius-PNC interface, Line mask). It is made as a
+functional ECO on the signed-off top of release 1.1, and the partitions are
+not rebuilt.
+
+What changes
+~~~~~~~~~~~~
+
+- ``u_apb_regs`` gains LINE_MASK0 (0x034) and LINE_MASK1 (0x038), held in
+  ``line_mask[63:0]`` beside the configuration struct. They are separate
+  registers, so no released register changes its name or bit positions. A
+  write of either sets the configuration's dirty flag, and the mask crosses
+  to clk_dsp in the existing snapshot and handshake, as one set with the
+  rest of the configuration.
+- ``u_pos`` takes the clk_dsp copy into ``symbol_mask`` as line 0 of a symbol
+  enters the magnitude pipeline. A masked line's magnitude is forced to 0
+  there, and at the neighbour step a masked neighbour of the peak takes the
+  other neighbour's value.
+- ID reads 0x504E4302.
+- apb_pwdata[31:25], which no register read in release 1.1, now reach the
+  mask.
+
+The mask is held four times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - loaded
+     - needed for
+   * - ``u_apb_regs.line_mask``
+     - pclk
+     - on an APB write
+     - the register itself
+   * - ``u_apb_regs.snapshot_mask``
+     - pclk
+     - with the configuration snapshot
+     - stable data across the handshake
+   * - ``u_apb_regs.copy_mask``
+     - clk_dsp
+     - at the handshake's take, with the configuration copy
+     - the configuration in clk_dsp
+   * - ``u_pos.symbol_mask``
+     - clk_dsp
+     - as line 0 of a symbol enters the magnitude pipeline
+     - one whole mask for every symbol
+
+That is 256 flops, 128 in each domain. No copy can be dropped. The snapshot
+and the clk_dsp copy are what the existing crossing needs, and without the
+per-symbol copy a mask that lands while a symbol's lines arrive would split
+the symbol between two masks.
+
+What stays
+~~~~~~~~~~
+
+- The partitions keep release 1.1's database, views and GDS, and the revised
+  top is built on them.
+- The ports, pins, pin order and outline of ``pnc_top`` stay as they are, and
+  so does the placement of every released cell.
+- The constraints do not change. The new registers sit in the existing pclk
+  and clk_dsp domains, and the snapshot crosses by the existing handshake,
+  whose crossing rule in the ECO's sign-off configuration names
+  ``snapshot_mask`` as held data. The mask mux in ``u_pos`` is on a clk_dsp
+  path inside the north strip.
+- The released sources, bench, cases, constraints and flow are untouched, and
+  ``make`` still builds release 1.1's GDS at both levels.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The RTL change is a patch in ``eco/line_mask/``, with patches for the model,
+the bench and the cases beside it. The ECO runs on the released top's routed
+database in these steps:
+
+1. The patches are applied to a copy of the sources under
+   ``build/eco/line_mask/src``, and the patched top is synthesized with the
+   released settings.
+2. A script compares the register names of the released and the patched
+   netlists and stops the build on any renamed register. Changed cones are
+   found by register name, so a renamed register would pull its whole
+   released cone into the ECO.
+3. The changed cones are copied into the routed database. Released cells that
+   no longer drive anything are removed and listed by name. New cells go into
+   free sites of the top's logic regions next to ``u_apb_regs`` and
+   ``u_pos``, and no released cell moves.
+4. The new flops get new leaf buffers of their own domain's register tree,
+   one for every eight sinks, because the released leaves are full at the
+   fanout limit of 8. Each new leaf is fed from a buffer of the same level
+   with spare fanout. It is never fed from a RAM's early branch, because a
+   flop near ``u_pos`` clocked from a report RAM's early drop would miss
+   hold into the magnitude registers at the fast corner.
+5. The new flops are stitched into the existing chains of their own domain.
+   The released pclk chain holds 362 flops and the largest clk_dsp chain
+   1,218 (Vilnius-PNC integration notes, Scan), so even 128 flops in one chain
+   leave it under 1,500, and the block keeps its 21 chains.
+6. The touched nets are routed incrementally, and the GDS is written with
+   release 1.1's partition GDS.
+
+The top's utilization is counted over its logic regions, as for the release,
+and must stay at 64% within the floorplan check's tolerance of 3 percentage
+points. The released top is at 64.1%, so the mask's flops and muxes use the
+free sites beside ``u_apb_regs`` and ``u_pos``. Where they need more room,
+the blocked strip beside ``u_apb_regs`` is opened as logic region, which
+leaves the outline and pins as they are.
+
+Sign-off
+~~~~~~~~
+
+The ECO has its own sign-off configuration,
+``signoff/pnc_top_line_mask.toml``. It includes the locked limits of
+``pnc_top`` unchanged and names the patched design and bench. Its frozen
+table starts from the released top's routed DEF and keeps the ports, pins,
+pin order, outline, placement and clock tree. The mask registers and the new
+leaf buffers (``eco_*``) are the only exceptions. Its goal is that no
+released cell moves.
+
+Every target of the block is checked again on the ECO layout. These are setup
+and hold in both modes at both corners, the scheduled RAM pins within 0.2 ns
+(Vilnius-PNC clock schedule), insertion and skew, hold buffers, static IR
+drop, flat timing, scan shift, the four-state simulation, and equivalence
+with the patched RTL.
