@@ -55,7 +55,14 @@ ECO_LAYOUT := eco/line_mask/load.tcl flow/settings.tcl
 $(ECO)/stamps/logic.sum: $(TOP)/layout/eco.odb $(TOP)/synth/synth.v $(ECO)/synth/synth.v $(ECO)/reports/registers.rpt \
   eco/line_mask/cones.py eco/line_mask/logic.tcl $(ECO_LAYOUT) FORCE
 	$(stamp)
+ECO_RAM_LEFS := $(foreach ram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(ram).lef)
 $(ECO)/layout/logic.odb: $(ECO)/stamps/logic.sum
+	@mkdir -p $(ECO)/layout $(ECO)/reports $(ECO)/cones
+	python3 eco/line_mask/cones.py --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --released $(TOP)/synth/synth.v --patched $(ECO)/synth/synth.v --layout $(TOP)/final/final.v \
+	  $(addprefix --lef ,$(PART)/views/pnc_part.lef $(ECO_RAM_LEFS)) --patch $(ECO)/layout/logic_patch.tcl \
+	  --report $(ECO)/reports/logic_cones.txt --work $(ECO)/cones > $(ECO)/cones/cones.log 2>&1 \
+	  || { tail -n 20 $(ECO)/cones/cones.log; exit 1; }
 	$(call pnr,eco/line_mask,logic,eco/line_mask/logic.tcl)
 eco-logic: $(ECO)/layout/logic.odb
 
