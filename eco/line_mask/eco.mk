@@ -66,9 +66,11 @@ $(ECO)/layout/logic.odb: $(ECO)/stamps/logic.sum
 	$(call pnr,eco/line_mask,logic,eco/line_mask/logic.tcl)
 eco-logic: $(ECO)/layout/logic.odb
 
-$(ECO)/stamps/route.sum: $(ECO)/layout/logic.odb eco/line_mask/route.tcl flow/parasitics.tcl $(PART_VIEWS) $(ECO_LAYOUT) FORCE
+$(ECO)/stamps/route.sum: $(ECO)/layout/logic.odb eco/line_mask/route.tcl eco/line_mask/route_released.tcl \
+  flow/parasitics.tcl $(PART_VIEWS) $(ECO_LAYOUT) FORCE
 	$(stamp)
 $(ECO)/final/final.odb: $(ECO)/stamps/route.sum
+	$(call pnr,eco/line_mask,route_released,eco/line_mask/route_released.tcl)
 	$(call pnr,eco/line_mask,route,eco/line_mask/route.tcl)
 eco-route: $(ECO)/final/final.odb
 

@@ -22,6 +22,8 @@ if {[info exists corners]} {
 }
 
 # CONSTRAINTS
+# The released tree is built, so port budgets count from the mean arrival of its registers
+set ::clock_tree_built 1
 read_sdc constraints/pnc_top.func.sdc
 set_propagated_clock [all_clocks]
 if {[info exists free_scan_enable]} {

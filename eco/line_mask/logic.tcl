@@ -240,6 +240,8 @@ foreach {buffer bterm} $port_buffers {
   $buffer setLocation [$box xMin] [expr {[$box yMin] - round(10 * $dbu)}]
 }
 
+set eco_density 0.8
+
 # CHANNEL BESIDE THE REGISTER BLOCK
 # The new cells add about three points of utilization, past the floorplan check's tolerance. The plain
 # channel nearest the register block, west of u_part1, is opened as logic region to give them room.
@@ -270,6 +272,21 @@ proc legalize {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+# SPREADING
+# New cells left at their neighbours' mean piled up beside u_apb_regs, where the router could not clear
+# the crowd. The global placer spreads them over free sites from those places, around start cells that
+# are locked in place.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -skip_initial_place -density $eco_density -skip_io
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 legalize
 write_db $out/layout/logic_placed.odb
