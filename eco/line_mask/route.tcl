@@ -85,6 +85,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
+# Released cells are also locked in place from here to legalization. With dont_touch alone the repair's own
+# legalizer shifted 13 of them by a few sites to make room for new buffers.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![new_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
 # REPAIR
 set_routing_layers -signal $signal_layer_low-$signal_layer_high
 set_global_routing_layer_adjustment $signal_layer_low-$signal_layer_high $layer_adjustment
@@ -97,13 +107,6 @@ file delete $reports/hold_buffers.rpt
 report_hold_cells $reports/hold_buffers.rpt eco $hold_before
 
 # LEGALIZATION
-set locked {}
-foreach inst [$block getInsts] {
-  if {![new_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
