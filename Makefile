@@ -12,7 +12,7 @@ include tools/pnr.mk
 	route-part route-top route handoff \
 	views-part pictures check-floorplan check-floorplan-broken clean-layout FORCE
 
-all: place cts route pictures check-floorplan
+all: place cts route pictures check-floorplan eco-gds eco-picture
 
 # CONTENT STAMPS
 # A stamp holds the sums of its inputs and is rewritten only when they change, so a stage reruns on new
@@ -184,3 +184,4 @@ include tools/checks.mk
 include scripts/checks.mk
 include ci.mk
 include eco/line_mask/eco.mk
+include eco/line_mask/checks.mk

@@ -124,36 +124,43 @@ while {[llength $queue]} {
 }
 
 # PORT BUFFERS
-# Inputs that release 1.1 left unread (apb_pwdata[31:25]) had no buffer. Each gets one beside its pin, as
-# every other port has, and the new loads move behind it.
+# The patch joins new loads to the port nets themselves. They move behind the port's released buffer, and
+# the inputs that release 1.1 left unread (apb_pwdata[31:25]) get a buffer of their own beside the pin.
 set port_buffers {}
+set ports_moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} continue
-  set fresh 1
-  foreach iterm $loads {
-    if {![string match eco_* [[$iterm getInst] getName]]} {
-      set fresh 0
+  set fresh {}
+  set released_buffer ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $start_places [$inst getName]]} {
+      lappend fresh $iterm
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set released_buffer $inst
     }
   }
-  if {!$fresh} continue
-  set port [$bterm getName]
-  set label [string map {[ _ ] {}} $port]
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] eco_input_$label]
-  set inner [odb::dbNet_create $block eco_input_${label}_net]
-  foreach iterm $loads {
+  if {[llength $fresh] == 0} continue
+  if {$released_buffer ne ""} {
+    set inner [[$released_buffer findITerm X] getNet]
+    incr ports_moved
+  } else {
+    set label [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] eco_input_$label]
+    set inner [odb::dbNet_create $block eco_input_${label}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    lappend port_buffers $buffer $bterm
+  }
+  foreach iterm $fresh {
     $iterm disconnect
     $iterm connect $inner
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $inner
   touch $net
   touch $inner
-  lappend port_buffers $buffer $bterm
 }
-puts "port buffers [expr {[llength $port_buffers] / 2}]"
+puts "port buffers [expr {[llength $port_buffers] / 2}] new, $ports_moved ports with new loads moved behind their buffers"
 
 # CELL LISTS
 set new_cells {}
@@ -397,7 +404,7 @@ foreach {domain mux} $roots {
       set upper [lindex $uppers 0]
       set name eco_clk_${tag}_branch_$index
       set branch [odb::dbInst_create $block [[lindex $parents 0] getMaster] $name]
-      set branch_net [odb::dbNet_create $block $name]
+      set branch_net [odb::dbNet_create $block ${name}_net]
       $branch_net setSigType CLOCK
       [$branch findITerm A] connect [[$upper findITerm X] getNet]
       [$branch findITerm X] connect $branch_net
@@ -411,7 +418,7 @@ foreach {domain mux} $roots {
 
     set name eco_clk_${tag}_$index
     set leaf [odb::dbInst_create $block [$db findMaster $leaf_master] $name]
-    set leaf_net [odb::dbNet_create $block $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect [[$best findITerm X] getNet]
     [$leaf findITerm X] connect $leaf_net
@@ -475,7 +482,7 @@ foreach pin {RESET_B SCE} {
         set name eco_[string tolower $pin]_$index
         incr index
         set buffer [odb::dbInst_create $block $master $name]
-        set best [odb::dbNet_create $block $name]
+        set best [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm A] connect $source
         [$buffer findITerm X] connect $best
         $buffer setLocation {*}$centre
