@@ -3,6 +3,10 @@ set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set committed constraints/$level.$mode.sdc
+set final build/$level/final
+if {[info exists ::env(LEVEL_DIR)]} {
+  set final $::env(LEVEL_DIR)
+}
 
 # ROUTED LEVEL AT ONE CORNER
 foreach lib [dict get $corner_libs $corner] {
@@ -19,14 +23,14 @@ foreach lef $ram_lefs {
 if {$level eq "pnc_top"} {
   read_lef build/pnc_part/views/pnc_part.lef
 }
-read_def build/$level/final/final.def
+read_def $final/final.def
 
 # COMMITTED CONSTRAINTS
 # Read as the sign-off reads them, in a session of this kind for each mode and corner, with the parasitics loaded
 # first so that the mean arrival is taken on the extracted tree. The parasitics are read once more after the
 # constraints, whose set_load would otherwise be timed on stale wires. Their worst slack is the reference for the
 # hand-off copy.
-set spef build/$level/final/${level}_$corner.spef
+set spef $final/${level}_$corner.spef
 read_spef $spef
 set ::clock_tree_built 1
 puts "SDC BEGIN $committed"
@@ -54,7 +58,7 @@ foreach {call clock} [regexp -all -inline {\[at_mean_arrival\s+(\S+)\]} $text] {
   if {[dict exists $resolved $call]} continue
   lassign [at_mean_arrival $clock] -> name -> pin
   if {$pin eq ""} {
-    error "$clock has no built tree in build/$level/final/final.def"
+    error "$clock has no built tree in $final/final.def"
   }
   set label [string map {[ \\[ ] \\]} [get_full_name $pin]]
   if {[llength [get_pins -quiet $label]] != 1} {
@@ -77,7 +81,7 @@ if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::|signoff} $copy w
 # HAND-OFF COPY
 file mkdir [file dirname $::env(OUT)]
 set file [open $::env(OUT) w]
-puts $file "# Written by make handoff from $committed on build/$level/final/final.def at the $corner corner,"
+puts $file "# Written by make handoff from $committed on $final/final.def at the $corner corner,"
 puts $file "# with its parasitics. The mean clock arrival of the built tree is replaced by the register nearest to it."
 puts $file [join $notes \n]
 puts $file ""

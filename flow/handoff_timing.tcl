@@ -2,6 +2,10 @@ source flow/settings.tcl
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set views $::env(HANDOFF)
+set folder $views/$level
+if {[info exists ::env(LEVEL_DIR)]} {
+  set folder $::env(LEVEL_DIR)
+}
 
 # NETLIST AT ONE CORNER
 foreach lib [dict get $corner_libs $corner] {
@@ -10,7 +14,7 @@ foreach lib [dict get $corner_libs $corner] {
 if {$level eq "pnc_top"} {
   read_liberty $views/pnc_part/pnc_part_$corner.lib
 }
-read_verilog $views/$level/$level.v
+read_verilog $folder/$level.v
 link_design $level
 
 # HAND-OFF CONSTRAINTS
@@ -18,7 +22,7 @@ puts "SDC BEGIN $::env(SDC)"
 read_sdc $::env(SDC)
 puts "SDC END"
 set_propagated_clock [all_clocks]
-read_spef $views/$level/${level}_$corner.spef
+read_spef $folder/${level}_$corner.spef
 
 # WORST SLACK
 set out [open $::env(OUT) w]
