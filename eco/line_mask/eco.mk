@@ -23,8 +23,9 @@ $(ECO_SRC)/design.json: $(ECO)/stamps/src.sum
 eco-src: $(ECO_SRC)/design.json
 
 # PATCHED SYNTHESIS
+# The patched RTL is named by what it is made of, since its own files do not exist when make reads this
 ECO_RTL = $(ECO_SRC)/rtl/pnc_pkg.sv $(filter-out %/pnc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
-$(ECO)/stamps/synth.sum: $(ECO_SRC)/design.json $(SYNTH) constraints/pnc_top.func.sdc $(PART)/views/pnc_part_slow.lib FORCE
+$(ECO)/stamps/synth.sum: $(ECO_SRC)/design.json $(RTL) eco/line_mask/rtl.patch $(SYNTH) constraints/pnc_top.func.sdc $(PART)/views/pnc_part_slow.lib FORCE
 	$(stamp)
 $(ECO)/synth/synth.v: $(ECO)/stamps/synth.sum
 	$(MAKE) -B -f tools/synth.mk LEVEL=pnc_top OUT=$(ECO)/synth RTL_FILES="$(ECO_RTL)"
