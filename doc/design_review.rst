@@ -285,3 +285,86 @@ Second round
        the rest blocked.
      - ``make check-floorplan``; the specification, Outline at RTL freeze
        (run r08: 64.1% placed)
+
+Revision 2: line mask
+---------------------
+
+The plan of the line-mask ECO was reviewed in the same way before it was
+built. The rows name the bench runs of the patched bench (the cases ``mask``
+and ``maskstep`` play inside the runs named), the make targets of the ECO and
+the checks of its sign-off configuration ``signoff/pnc_top_line_mask.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With line 32 masked and read as 0, a pen centred on line 31
+       (m30 = 6,000, m31 = 10,000) interpolates to 30.70 lines, and a pen on
+       line 32 to 30.92 or 33.08. A model with the same rule would agree.
+     - serious
+     - A masked neighbour of the peak takes the other neighbour's value (0
+       where that one is masked or off the edge), so frac is 0 toward a
+       masked line. The peak search, PRESENT and MAG still take m = 0.
+     - +test=overrun, case ``mask``: the pen on, beside and between masked
+       lines at line 0, line 63 and the boundaries 15/16 and 31/32, a stuck
+       line masked while the pen is elsewhere, and every line masked,
+       against the model
+   * - E2
+     - Moving the mask from line 31 to 32 by clearing LINE_MASK0 first leaves
+       about 7 pclk cycles with neither line masked, and a symbol in that
+       window reports the stuck line.
+     - minor
+     - The interface note tells software to set new bits before clearing
+       old ones.
+     - +test=rstmid, case ``maskstep``: the move from line 31 to 32 in the
+       stated order across a symbol end
+   * - E3
+     - New fields appended to the packed configuration struct move every
+       existing field, so every reader's cone changes and the cone copy grows
+       to thousands of cells.
+     - serious
+     - The mask stands in registers of its own beside the struct. A script
+       compares the register names of the released and patched netlists
+       before the ECO and fails on a renamed register.
+     - ``make eco-registers`` (4,846 kept, 256 added), and
+       ``make eco-registers-broken``, which fails on a renamed register
+   * - E4
+     - Four 64-bit copies with their muxes add about 23,000 um2 and take the
+       top's logic regions from 64.1% to about 67.1%, past the floorplan
+       check's tolerance.
+     - serious
+     - The design keeps the four copies that the function needs (live,
+       snapshot, clk_dsp copy, per symbol), and the channel west of
+       ``u_part1``, between ``u_apb_regs`` and ``u_pos``, is opened as logic
+       region.
+     - ``make eco-floorplan`` on the ECO database (65.2%), and the
+       configuration's goals on cells_added and the logic utilization
+   * - E5
+     - The pclk tree's leaves are full at fanout 8, so new flops on old leaves
+       break the fanout limit, a new leaf fails the frozen clock tree, and a
+       flop on a report RAM's early drop misses hold into ``u_pos.mag``.
+     - serious
+     - New leaf buffers of the domain's register tree, one per eight sinks,
+       fed from buffers with spare fanout and never from the RAM branch,
+       listed under the frozen table's except.
+     - the configuration's electrical, slack, clocks and frozen checks, and
+       ``make eco-checks`` (clock schedule, insertion and skew on the ECO
+       database)
+   * - E6
+     - A mask copy that lands while a symbol's lines arrive cannot be placed
+       from the ports, and a design that masks line by line passes unless a
+       write happens to land there.
+     - minor
+     - The interface note lists the case where requests meet: the order is
+       free, and the report uses the old or the new mask whole.
+     - +test=rstmid, case ``maskstep``: eight LINE_MASK0 writes stepped by 8
+       clk_dsp cycles over the line arrival of successive symbols, each
+       report matched whole to the old or the new mask, and both seen
+
+No finding was rejected, and no requirement was eased.
