@@ -291,6 +291,26 @@ counts need a routed database and are empty until a level routes.
      - 
      - 0
      - 
+   * - r19 line-mask ECO, attempt 1 (cells at their neighbours' mean)
+     - a538ef7 (logic step before spreading)
+     - pnc_top_line_mask
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 
+     - about 120 after three antenna rounds
+     - 
+   * - r19 line-mask ECO, attempt 4 (spread, released cells locked, nets named apart)
+     - 19a9801
+     - pnc_top_line_mask
+     - routed ECO, GDS; own checks pass
+     - +0.153
+     - 0
+     - +0.364 / +0.068
+     - 0
+     - 0
+     - 542,598
 
 The bench's mutant and coverage figures are in r05, and the random-start diagnosis
 and the register names of pnc_pos are in r10. r14 records the function checks
