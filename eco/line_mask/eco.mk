@@ -97,3 +97,10 @@ check-release-gds-broken: $(PART)/final/final.gds $(TOP)/final/final.gds
 	sed -e 's| build/pnc_part/final/final.gds| $(ECO)/checks/release/pnc_part.gds|' \
 	  -e 's| build/pnc_top/final/final.gds| $(ECO)/checks/release/pnc_top.gds|' runs/release-1.1.sha256 > $(ECO)/checks/release/sums
 	! $(SHA256) -c $(ECO)/checks/release/sums
+
+# The README's picture of the routed ECO top (doc/images), drawn like the released top's
+.PHONY: eco-readme-picture
+eco-readme-picture: $(ECO)/final/final.gds
+	$(KLAYOUT) -zz -r flow/readme_picture.py -rd gds=$< -rd out=doc/images/pnc_top_line_mask.png -rd width=960
+	$(MAKE) --no-print-directory eco-picture
+	cp $(ECO)/pictures/new_cells.png doc/images/pnc_top_line_mask_new_cells.png
