@@ -95,3 +95,12 @@ Stopped runs
   as the whole run was stopped after its first checks for the same reason.
 
 Release 1.2 is not made. It needs both runs to their end.
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit 72a2d93, with an empty HOME: 15
+passed, 0 failed, in 37 minutes (function_top 2,182 s, function_part
+1,623 s, function_line_mask 675 s beside them, flow with the ECO 480 s,
+equiv_line_mask 21 s). The same run at 19a9801 also gave 15 passed, 0
+failed, in about 40 minutes. The flow's ECO GDS was 45208167... in both.

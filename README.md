@@ -183,7 +183,7 @@ kind was started and stopped (r20) to leave the machine to CI.
 | `make eco-checks` on the ECO layout | schedule, insertion and skew, hold buffers, flat timing, static drop, scan shift, four-state and floorplan check: CHECK PASS |
 | `make eco-equiv` | equivalent to the patched RTL |
 | `make eco-directed`, `eco-assertions` | pass on the patched sources |
-| CI at 72a2d93 | see the closing lines of r20 |
+| CI (`.ci/run`, clean clone, empty HOME) at 72a2d93 | 15 passed, 0 failed, 37 minutes; later commits change README and records only |
 
 ## Release 1.1
 
