@@ -28,3 +28,19 @@ pnc_top,setup_slack_ns,0.634499
 pnc_top,synth_cells,22297
 pnc_top,timed_endpoints,23516
 pnc_top,wire_length_um,1.84342e+06
+pnc_top_line_mask,bench_sample_interval_cycles,128
+pnc_top_line_mask,cell_area_um2,542598
+pnc_top_line_mask,core_area_um2,6.37177e+06
+pnc_top_line_mask,die_area_um2,6.41106e+06
+pnc_top_line_mask,excepted_endpoints,2712
+pnc_top_line_mask,exceptions,20
+pnc_top_line_mask,hold_slack_ns,0.058057
+pnc_top_line_mask,logic_utilisation_pct,65.339
+pnc_top_line_mask,max_delays_ns,8
+pnc_top_line_mask,multicycles,7
+pnc_top_line_mask,period_ns,8
+pnc_top_line_mask,power_mw,250.508
+pnc_top_line_mask,setup_slack_ns,0.151293
+pnc_top_line_mask,synth_cells,23517
+pnc_top_line_mask,timed_endpoints,24732
+pnc_top_line_mask,wire_length_um,2.14802e+06
