@@ -311,11 +311,32 @@ counts need a routed database and are empty until a level routes.
      - 0
      - 0
      - 542,598
+   * - r20 line-mask sign-off on the working build
+     - 19a9801
+     - pnc_top_line_mask
+     - whole sign-off: 27 checks passed, LVS error (no partition sign-off in that build), DRC not ended; no verdict
+     - +0.153 (sign-off +0.151)
+     - 0
+     - +0.364 / +0.068 (sign-off +0.337 / +0.058)
+     - 0
+     - not ended
+     - 542,598
+   * - r21 release run of 1.2
+     - 4df84ec
+     - pnc_part, pnc_top, pnc_top_line_mask
+     - clean make signoff: SIGNOFF PASS for all three, own checks pass; --release on the ECO passes; stricter antenna deck on the ECO GDS 0
+     - ECO +0.153 (sign-off +0.151); released levels as r17
+     - 0
+     - ECO +0.364 / +0.068 (sign-off +0.337 / +0.058)
+     - 0
+     - 0
+     - ECO 542,598
 
 The bench's mutant and coverage figures are in r05, and the random-start diagnosis
 and the register names of pnc_pos are in r10. r14 records the function checks
 after the bench caught two more of the top's mutants.
 
 Sign-off runs are recorded in ``signoff.csv`` once a whole run has been made; the
-release run r15 wrote the present figures, which equal r12's, and r17 matched
-them within the record check's 2%.
+release run r15 wrote the released levels' figures, which equal r12's, r17
+matched them within the record check's 2%, and r21 wrote them again
+unchanged together with the ECO top's rows (pnc_top_line_mask).

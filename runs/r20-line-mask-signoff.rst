@@ -79,9 +79,13 @@ The sign-off's slack on the ECO top, against release 1.1's (r17):
      - +0.135
      - +0.081
 
-The worst setup path is the synchronized clk_dsp reset's recovery into
-``u_ref_hist.source_hist``, a released path that the new flops' reset
-buffers load further. The mutant draw is the released top's: 26 of 30 with
+The worst setup path is a new one, from ``u_pos.best_part[1]`` to
+``u_pos.mag_left[12]``, the left neighbour's magnitude, whose cone the
+mask rule changed and the ECO copied. (An earlier text of this record named
+the clk_dsp reset's recovery into ``u_ref_hist.source_hist`` here; that
+path has 1.754 ns, as the report of r21 shows.) The worst hold at the fast
+corner is the new path from ``apb_pwdata[17]`` into
+``u_apb_regs.line_mask[17]``. The mutant draw is the released top's: 26 of 30 with
 the same four survivors (11, 19, 20 and 32), and 20 of 20 in control logic.
 
 Stopped runs
