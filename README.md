@@ -25,10 +25,14 @@ The layout is the one of the earlier release runs r12 and r15: the
 partition's and the top's GDS have the same sha256 in all three runs and in
 r16, which ran on another machine.
 
-Revision 2 adds a sense-line mask as a functional ECO on the released top
-(section Release 1.2). Its layout, own checks and equivalence are done
-(r19, r20); release 1.2 itself, a clean `make signoff` of all three
-configurations and `signoff run --release` on the ECO's, is still open.
+Release 1.2 (revision 2) adds a sense-line mask as a functional ECO on the
+released top (section Release 1.2) and is **signed off** at commit 4df84ec:
+one `make signoff` from a clean checkout (the release run, r21) gives
+SIGNOFF PASS for pnc_part, pnc_top and the ECO top pnc_top_line_mask, every
+own check passes on both top layouts, release 1.1's GDS comes out
+unchanged, and `signoff run --release` on the ECO's configuration passes.
+The column "release 1.2" of the table below comes from r21 (the same
+layout and figures as r19 and r20).
 
 ## Targets and results
 
@@ -41,24 +45,24 @@ configurations and `signoff run --release` on the ECO's, is still open.
 | top logic utilization | 64% | 64.4% placed | floorplan check | 65.2% on the routed database, with the channel west of u_part1 open (floorplan check) |
 | channels between partitions | at most 40 um | 40 um | floorplan check |  |
 | cells | at most 37,000 a partition, 45,000 in the top | 18,689 and 22,297 synthesized | sign-off size | top 23,517 synthesized |
-| clk_dsp setup, slow corner | 8 ns, no negative slack | partition +0.077 ns, top +0.634 ns | sign-off | top +0.151 ns (sign-off run r20, func; shift +2.814 ns) |
-| hold, slow and fast | no negative slack | partition +0.031 ns, top +0.088 ns | sign-off | top +0.337 ns slow, +0.058 ns fast (r20) |
+| clk_dsp setup, slow corner | 8 ns, no negative slack | partition +0.077 ns, top +0.634 ns | sign-off | top +0.151 ns (func; shift +2.814 ns) |
+| hold, slow and fast | no negative slack | partition +0.031 ns, top +0.088 ns | sign-off | top +0.337 ns slow, +0.058 ns fast |
 | flat timing across the hierarchy | no negative slack | func setup +0.150 ns slow, hold +0.051 ns fast; shift setup +3.354 ns slow, hold +0.002 ns fast (a front-end input, whose budget in flat timing counts from a mean that includes the partitions' registers); CHECK PASS | own check | func setup +0.150 ns slow, hold +0.046 ns fast; shift setup +3.096 ns slow, hold +0.003 ns fast; CHECK PASS |
-| router, antenna, DRC, LVS | none | 0 router and antenna violations; DRC and LVS pass at both levels; the stricter antenna deck finds none (r18) | flow, sign-off, r18 |  |
+| router, antenna, DRC, LVS | none | 0 router and antenna violations; DRC and LVS pass at both levels; the stricter antenna deck finds none (r18) | flow, sign-off, r18 | 0 router and antenna violations; DRC and LVS pass; the stricter antenna deck finds none (r21) |
 | tap RAM clock offsets | -1.30 ns slow, -0.55 ns fast, within 0.2 ns | -1.443 to -1.476 ns slow, -0.594 to -0.615 ns fast | own check |  |
 | report RAM clock offsets | the same | -1.405 to -1.408 ns slow, -0.549 to -0.550 ns fast | own check | -1.433 to -1.435 ns slow, -0.560 to -0.561 ns fast |
 | insertion | 5.1 ns from the port, 2.7 ns from a partition pin | 3.659 ns from the port, 2.316 ns from a partition pin (slow) | own check | 3.893 ns from the port (slow) |
 | skew apart from scheduled pins | 0.6 ns in a partition, 0.8 ns across | 0.240 ns in a partition, 0.412 ns across the block (slow; 0.170 ns fast) | own check | 0.435 ns in the top, 0.633 ns across the block (slow) |
 | hold buffers | under 2% of cell area | partition 0.947%, top 0.497%, block 0.846% | own check | top 0.653%, block 0.878% |
 | static IR drop | 3%: 2% in a partition, 1% in the top | partition 0.130% VDD, top 0.156% VDD, block 0.286% VDD and 0.150% VSS (TopMetal2 every 100 um, power from the workload's activity); the 0.2 toggle-rate estimate gives 0.558% VDD (r13) | own check | top 0.156% VDD, block 0.286% VDD and 0.152% VSS |
-| power, typical corner | none | 247.7 mW for the block from the workload's activity (own IR check); sign-off's workload run: partition 55.1 mW, 248.9 mW for the block | own check, sign-off | 249.3 mW for the block (own IR check) |
+| power, typical corner | none | 247.7 mW for the block from the workload's activity (own IR check); sign-off's workload run: partition 55.1 mW, 248.9 mW for the block | own check, sign-off | 249.3 mW for the block (own IR check); sign-off's workload run 250.5 mW |
 | scan chains | at most 1,500 flops, none across a boundary | 946 (partition), at most 1,218 (top); shift simulation passes at both levels | floorplan check, own check | at most 1,314 (top); shift simulation passes |
 | four-state reset | no control output unknown after reset | passes | own check |  |
 | equivalence | final netlists equal to the RTL | equivalent at both levels | equivalence run | ECO top equivalent to the patched RTL |
 | mutants | the sign-off's bars | partition 93.3% (28 of 30) and 100% of the control draw; top 86.7% (26 of 30, bar 85%) and 100% of the control draw | sign-off | top 86.7% (26 of 30) and 100% of the control draw, patched design |
 | coverage | the sign-off's bars | partition 99.3% of lines, 99.2% of branches; top 99.1% of lines, 98.6% of branches | sign-off | top 99.2% of lines, 98.7% of branches, patched design |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | floorplan check |  |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels (r17) | `runs/signoff/` | not yet: the whole run of r20 passed 27 checks, LVS stopped on missing evidence for the partition, DRC had not ended at this commit |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels (r17) | `runs/signoff/` | PASS for pnc_part, pnc_top and pnc_top_line_mask in one `make signoff` (r21); `--release` passes on the ECO |
 
 ## Closed and open
 
@@ -114,7 +118,8 @@ integrator gates clear through the data path while the reset is held.
 
 Revision 2 (line mask, release 1.2): the patches, the ECO on the released
 top through routing and GDS, its own checks, equivalence, views and hand-off
-are closed (r19). Listed weaknesses of revision 2:
+(r19), and its sign-off and release (r21) are closed. Listed weaknesses of
+revision 2:
 
 - The patched bench leaves the top's survivor 32 (a lost reset of one
   integrator line) alive, as in release 1.1, and catches 26 of 30. The
@@ -136,6 +141,13 @@ are closed (r19). Listed weaknesses of revision 2:
 - The floorplan check stops at the first routed net of a DEF, so
   `make eco-floorplan` gives it a copy of the ECO's final DEF without signal
   routes and judges the routing layers itself.
+- The ECO places no antenna diode beside a new gate that a partition
+  drives, as the released flow does; it relies on the router's antenna
+  repair. The stricter antenna deck found no violation on the ECO's GDS
+  (r21), but it is not part of `make signoff` and was not seen to fail on a
+  bad input.
+- The patched bench's runs take 168 s (185 s in the `--release` run), over
+  the sign-off's 40 s guideline, as the released bench's do.
 - The solver leaves 15 bits of the reference multiplier open, whose RTL is
   unchanged. They keep their released cones, and the ECO netlist's
   equivalence to the patched RTL proves them.
@@ -163,27 +175,38 @@ dead ones, moves and resizes no released cell, and routes with no router or
 antenna violation. Its hand-off folder is `build/handoff/pnc_top_line_mask/`
 (`doc/integration.rst`).
 
-The ECO top's whole sign-off run (r20, on the build of commit 19a9801,
-whose ECO GDS a clean CI build repeated bit for bit) passed lock, design,
-bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-frozen, placement, macros, grid, routing, antenna, parasitics, corners,
-slack, clocks, electrical, sdc, constrained, exceptions, power and ir. LVS
-stopped with an error, since the partition's own sign-off folder was not in
-that build when the check ran, and the top's DRC deck had not ended when
-this README was written, so the run gave no verdict. Release 1.2 is
-therefore **not** made: it needs one `make signoff` from a clean checkout,
-which signs off pnc_part, pnc_top and pnc_top_line_mask in turn, and
-`signoff run --release` on the ECO's configuration. A clean run of that
-kind was started and stopped (r20) to leave the machine to CI.
+Release 1.2 is commit 4df84ec. One `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of it into an empty build (the release run, r21, 2
+hours 41 minutes) signed off the three configurations in turn, ran the own
+checks on both top layouts and wrote the ECO's figures to
+`runs/signoff.csv` (the released levels' rows came out unchanged). The
+ECO's check lines are in `runs/signoff/pnc_top_line_mask.txt`. An earlier
+whole run on a working build (r20) had passed 27 checks and stopped short
+of LVS and DRC.
+
+| configuration | verdict |
+|---|---|
+| pnc_part, release run | `SIGNOFF PASS pnc_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` |
+| pnc_top, release run | `SIGNOFF PASS pnc_top: 30 passed; not applicable: frozen, rebuilt, faults, record` |
+| pnc_top_line_mask, release run | `SIGNOFF PASS pnc_top_line_mask: 31 passed; not applicable: rebuilt, faults, record` |
+| pnc_top_line_mask, `signoff run --release` | `SIGNOFF PASS pnc_top_line_mask: 32 passed; not applicable: rebuilt, faults` |
+
+`record` is not applicable in a run that writes the figures; the released
+levels' figures are those that r17 compared and matched. The `--release`
+run on the ECO compared its 18 figures with those the make wrote and
+passed. pnc_part and pnc_top were not run with `--release` again, since
+their sources and GDS are release 1.1's, whose `--release` runs passed
+(r17).
 
 | item | result |
 |---|---|
 | `make eco-registers` | 4,846 registers kept, 256 added; `eco-registers-broken` fails on a renamed register |
 | `make check-release-gds` | release 1.1's GDS of both levels rebuilt unchanged (f8d59f5c..., 137bd739...); `check-release-gds-broken` fails on one changed byte |
-| `make eco-checks` on the ECO layout | schedule, insertion and skew, hold buffers, flat timing, static drop, scan shift, four-state and floorplan check: CHECK PASS |
-| `make eco-equiv` | equivalent to the patched RTL |
-| `make eco-directed`, `eco-assertions` | pass on the patched sources |
-| CI (`.ci/run`, clean clone, empty HOME) at 72a2d93 | 15 passed, 0 failed, 37 minutes; later commits change README and records only |
+| `make eco-checks` on the ECO layout (r21) | schedule, insertion and skew, hold buffers, flat timing, static drop, scan shift, four-state and floorplan check: CHECK PASS |
+| own checks on the released top and both levels' floorplan check (r21) | CHECK PASS, the same figures as r17 |
+| `make eco-equiv`, `equiv-part`, `equiv-top` (r21) | equivalent: the ECO top to the patched RTL, the released levels to the RTL |
+| `make eco-directed`, `eco-assertions` (r21) | pass on the patched sources |
+| CI (`.ci/run`, clean clone, empty HOME) | at 4df84ec (the release commit): 15 passed, 0 failed, 45 minutes (r21) |
 
 ## Release 1.1
 
