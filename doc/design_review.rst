@@ -345,6 +345,7 @@ the checks of its sign-off configuration ``signoff/pnc_top_line_mask.toml``.
        region.
      - ``make eco-floorplan`` on the ECO database (65.2%), and the
        configuration's goals on cells_added and the logic utilization
+       (release run r21: both pass)
    * - E5
      - The pclk tree's leaves are full at fanout 8, so new flops on old leaves
        break the fanout limit, a new leaf fails the frozen clock tree, and a
@@ -355,7 +356,7 @@ the checks of its sign-off configuration ``signoff/pnc_top_line_mask.toml``.
        listed under the frozen table's except.
      - the configuration's electrical, slack, clocks and frozen checks, and
        ``make eco-checks`` (clock schedule, insertion and skew on the ECO
-       database)
+       database); all pass in the release run r21
    * - E6
      - A mask copy that lands while a symbol's lines arrive cannot be placed
        from the ports, and a design that masks line by line passes unless a

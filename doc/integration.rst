@@ -10,7 +10,8 @@ beyond them.
 
 The block is signed off at release 1.1: one ``make signoff`` from a clean
 checkout of commit e6d3054 (run r17) gives SIGNOFF PASS at both levels, and
-``signoff/pending`` lists nothing. The figures below come from the release
+``signoff/pending`` lists nothing. Revision 2 (section Revision 2 below) is
+signed off as release 1.2 at commit 4df84ec (run r21). The figures below come from the release
 run of 1.0 (run r12, commit dbef9aa), one ``make signoff`` from a clean
 checkout on the outline derived at RTL freeze (the specification, Outline at
 RTL freeze), and each names the make target or report that gave it. Runs r12,
@@ -208,8 +209,10 @@ supply pins to TopMetal1, and Metal1 rails follow the cell rows. TopMetal2 is
 left free for the chip. On the build of commit 5559229 the floorplan check
 (``make check-floorplan``) finds 168 TopMetal1 straps in the top, none short
 of the full height, and all 152 partition supply pins under the top's straps.
-``make signoff`` does not run the floorplan check, so the release run has no
-such figures. Its sign-off passed the grid check at both levels.
+The release run of 1.1 (r17) did not run the floorplan check; its sign-off
+passed the grid check at both levels. Since revision 2, ``make signoff``
+runs it, and in r21 it gave the same straps and pins on the released top
+and on the ECO top.
 
 The chip must feed every TopMetal1 strap from TopMetal2 straps that cross
 it. The IR figures assume TopMetal2 straps every 100 um along the block's
@@ -577,7 +580,11 @@ Note the following about revision 2:
 - The block keeps its 21 chains. The 128 pclk flops of the mask join chain
   17, and its 128 clk_dsp flops join chains 18 to 20.
 - The figures in the sections above were measured on release 1.1 and do not
-  stand for revision 2.
+  stand for revision 2. Revision 2's figures are in the record of its
+  release run r21: sign-off setup +0.151 ns (slow) and hold +0.058 ns
+  (fast), report RAM clock offsets -1.433 to -1.435 ns (slow), insertion
+  3.893 ns, hold buffers 0.653% of the top's cell area, static drop 0.156%
+  VDD in the top, 249.3 mW for the block from the workload's activity.
 
 Software tells the revisions apart by ID, which reads 0x504E4302 in revision
 2 and 0x504E4301 in release 1.1. A driver for both reads ID before it writes
