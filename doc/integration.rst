@@ -578,7 +578,9 @@ Note the following about revision 2:
   and hold checks on pclk and gate antenna area, and they keep the 9 ns
   budget of the other ``apb_`` inputs.
 - The block keeps its 21 chains. The 128 pclk flops of the mask join chain
-  17, and its 128 clk_dsp flops join chains 18 to 20.
+  17 (362 to 490 flops), and its 128 clk_dsp flops join chains 19 and 20
+  (1,218 to 1,298 and 1,266 flops); chain 18 is unchanged (the ECO's
+  ``scan_chains.rpt`` in run r21).
 - The figures in the sections above were measured on release 1.1 and do not
   stand for revision 2. Revision 2's figures are in the record of its
   release run r21: sign-off setup +0.151 ns (slow) and hold +0.058 ns

@@ -98,15 +98,19 @@ Before and after
      - 0, 0
    * - scan chains 16 to 20 (flops)
      - 831, 362, 1,217, 1,218, 1,218
-     - 831, 490, 1,217, 1,314, 1,250
+     - 831, 490, 1,217, 1,298, 1,266 (an earlier text gave 1,314 and
+       1,250 for chains 19 and 20; the ECO's ``scan_chains.rpt`` and the
+       floorplan check of r21 count 1,298 and 1,266)
    * - new clock leaves
      - 
      - 16 pclk (sg13g2_buf_8), 16 clk_dsp (sg13g2_buf_4), one pclk branch
        buffer
 
-The worst setup path of the ECO layout in the flow is a released one: the
-synchronized clk_dsp reset into ``u_ref_hist.source_hist`` recovery, which
-the new flops' reset buffers load further. The new cells add 29,700 um2,
+The worst setup path of the ECO layout in the flow (+0.153 ns) runs from
+``u_pos.best_part[1]`` to ``u_pos.mag_left[16]``, through a copied cone.
+(An earlier text of this record named the clk_dsp reset's recovery into
+``u_ref_hist.source_hist``, the first group of ``eco_paths.rpt``, at
++1.780 ns.) The new cells add 29,700 um2,
 more than the 23,000 um2 of the plan's estimate, since the copied cones
 replace released ones (1,186 cells removed) and the repair buffers the
 long new nets.

@@ -56,7 +56,7 @@ layout and figures as r19 and r20).
 | hold buffers | under 2% of cell area | partition 0.947%, top 0.497%, block 0.846% | own check | top 0.653%, block 0.878% |
 | static IR drop | 3%: 2% in a partition, 1% in the top | partition 0.130% VDD, top 0.156% VDD, block 0.286% VDD and 0.150% VSS (TopMetal2 every 100 um, power from the workload's activity); the 0.2 toggle-rate estimate gives 0.558% VDD (r13) | own check | top 0.156% VDD, block 0.286% VDD and 0.152% VSS |
 | power, typical corner | none | 247.7 mW for the block from the workload's activity (own IR check); sign-off's workload run: partition 55.1 mW, 248.9 mW for the block | own check, sign-off | 249.3 mW for the block (own IR check); sign-off's workload run 250.5 mW |
-| scan chains | at most 1,500 flops, none across a boundary | 946 (partition), at most 1,218 (top); shift simulation passes at both levels | floorplan check, own check | at most 1,314 (top); shift simulation passes |
+| scan chains | at most 1,500 flops, none across a boundary | 946 (partition), at most 1,218 (top); shift simulation passes at both levels | floorplan check, own check | at most 1,298 (top; chains of 831, 490, 1,217, 1,298 and 1,266); shift simulation passes |
 | four-state reset | no control output unknown after reset | passes | own check |  |
 | equivalence | final netlists equal to the RTL | equivalent at both levels | equivalence run | ECO top equivalent to the patched RTL |
 | mutants | the sign-off's bars | partition 93.3% (28 of 30) and 100% of the control draw; top 86.7% (26 of 30, bar 85%) and 100% of the control draw | sign-off | top 86.7% (26 of 30) and 100% of the control draw, patched design |
