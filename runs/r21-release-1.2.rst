@@ -173,4 +173,9 @@ CI
 --
 
 ``.ci/run`` from a clean clone of commit 4df84ec, with an empty HOME,
-beside the stopped run above: 15 passed, 0 failed, in 45 minutes.
+beside the stopped run above: 15 passed, 0 failed, in 45 minutes. It ran
+again, alone, from a clean clone of af5fd7d, which adds this record, the
+ECO's sign-off figures and the documents: 15 passed, 0 failed, in 40
+minutes (function_top 2,426 s, function_part 1,755 s and
+function_line_mask 666 s side by side, flow with the ECO 412 s,
+equiv_line_mask 15 s).

@@ -206,7 +206,7 @@ their sources and GDS are release 1.1's, whose `--release` runs passed
 | own checks on the released top and both levels' floorplan check (r21) | CHECK PASS, the same figures as r17 |
 | `make eco-equiv`, `equiv-part`, `equiv-top` (r21) | equivalent: the ECO top to the patched RTL, the released levels to the RTL |
 | `make eco-directed`, `eco-assertions` (r21) | pass on the patched sources |
-| CI (`.ci/run`, clean clone, empty HOME) | at 4df84ec (the release commit): 15 passed, 0 failed, 45 minutes (r21) |
+| CI (`.ci/run`, clean clone, empty HOME) | at 4df84ec (the release commit): 15 passed, 0 failed, 45 minutes; at af5fd7d (records and documents of r21): 15 passed, 0 failed, 40 minutes; later commits change README, records and documents only |
 
 ## Release 1.1
 
