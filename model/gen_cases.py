@@ -19,6 +19,11 @@ ECHO_DELAY = 15
 
 PEN_WIDTH = 1.3
 PEN_PHASE = 0.4
+STUCK_PHASE = 1.1
+
+# Mask writes stepped across a symbol's line arrival: clk_dsp cycles after line 0 of the symbol's last set
+MASK_STEPS = 8
+MASK_STEP_START = 208
 CHECK = "--check" in sys.argv[1:]
 
 # Carrier steps whose table angle moves by an odd number every set, so that
@@ -108,7 +113,7 @@ def pen_schedule(writes, flags, spacing):
 
 
 # SIGNALS
-def make_signals(seed, flags, spacing, schedule, pen_amplitude, positions, echo=0.0, added_symbols=0):
+def make_signals(seed, flags, spacing, schedule, pen_amplitude, positions, echo=0.0, added_symbols=0, stuck=None):
     noise = Noise(seed)
     count = len(flags)
     times = set_times(flags, spacing)
@@ -180,6 +185,9 @@ def make_signals(seed, flags, spacing, schedule, pen_amplitude, positions, echo=
             pen = 0.0
             if abs(distance) < 3.5:
                 pen = amplitude * math.exp(-((distance / PEN_WIDTH) ** 2)) * carrier
+            # A stuck line carries a steady tone at the carrier, with no bits, so its magnitude stays large.
+            if stuck:
+                value += stuck(symbol).get(line, 0.0) * math.cos(2 * math.pi * phase / 65536 + STUCK_PHASE)
             value += pen + noise.gauss(LINE_NOISE)
             samples.append(to_word(quantize(value, f"set {index} line {line}"), 12))
             pen_line.append(pen)
@@ -237,7 +245,7 @@ def hex_lines(words, digits):
     return "".join(f"{word:0{digits}x}\n" for word in words)
 
 
-def case_files(writes, spacing, sets, flags, stream, registers):
+def case_files(writes, spacing, sets, flags, stream, registers, late_writes=(), alternates=None):
     meta = [len(sets), len(stream), spacing, len(writes)]
     for address, data in writes:
         meta += [address, data]
@@ -245,13 +253,20 @@ def case_files(writes, spacing, sets, flags, stream, registers):
     for samples, reference_word in sets:
         set_words += [f"{sample:03x}\n" for sample in samples]
         set_words.append(f"{reference_word:06x}\n")
-    return {
+    files = {
         "meta.hex": hex_lines(meta, 8),
         "sets.hex": "".join(set_words),
         "flags.hex": hex_lines(flags, 8),
         "expect.hex": hex_lines(stream, 8),
         "regs.hex": hex_lines([registers[key] for key in model.REGISTER_ORDER], 8),
     }
+    if late_writes:
+        words = [len(late_writes)]
+        for write in late_writes:
+            words += list(write)
+        files["masks.hex"] = hex_lines(words, 8)
+        files["either.hex"] = hex_lines(alternates, 8)
+    return files
 
 
 def write_case(name, files, check):
@@ -309,17 +324,18 @@ def flag_list(count, marks):
     return flags
 
 
-def build(name, seed, count, spacing, writes, marks, pen_amplitude, pen_track, signals=make_signals, **options):
+def build(name, seed, count, spacing, writes, marks, pen_amplitude, pen_track, signals=make_signals,
+          late_writes=(), **options):
     flags = flag_list(count, marks)
     schedule = pen_schedule(writes, flags, spacing)
     positions = [pen_track(index, symbol) for index, (_, _, symbol) in enumerate(schedule)]
     sets, pens, bits = signals(seed, flags, spacing, schedule, pen_amplitude, positions, **options)
-    stream, registers, trace = model.run(writes, sets, flags, spacing)
+    stream, alternates, registers, trace = model.run_choices(writes, sets, flags, spacing, late_writes=late_writes)
     config = model.Config(writes)
     symbol_sets = 1 << config.symbol_shift
     symbols = [symbol for _, _, symbol in schedule]
     power = summarize(name, trace, pens, bits, symbols, symbol_sets, positions, registers, stream)
-    write_case(name, case_files(writes, spacing, sets, flags, stream, registers), CHECK)
+    write_case(name, case_files(writes, spacing, sets, flags, stream, registers, late_writes, alternates), CHECK)
     return stream, registers, trace, power
 
 
@@ -336,6 +352,34 @@ def stops(*lines):
 
 def steady(amplitude):
     return lambda index: amplitude
+
+
+# The pen stands at one place per symbol.
+def placed(*positions):
+    return lambda index, symbol: positions[min(symbol, len(positions) - 1)]
+
+
+def stuck_lines(*segments):
+    """Amplitude of each stuck line per symbol: (first symbol, last symbol, line, amplitude) for each."""
+    return lambda symbol: {line: amplitude for first, last, line, amplitude in segments if first <= symbol <= last}
+
+
+def mask_words(lines):
+    mask = sum(1 << line for line in lines)
+    return mask & 0xFFFFFFFF, mask >> 32
+
+
+def symbol_mask_writes(masks, at_set=20):
+    """Writes that give symbol s the mask masks[s], made at set at_set of that symbol, away from both ends."""
+    writes = []
+    previous = (0, 0)
+    for symbol, lines in enumerate(masks):
+        words = mask_words(lines)
+        for register in range(2):
+            if words[register] != previous[register]:
+                writes.append((64 * symbol + at_set, 40 * register, model.ADDR_LINE_MASK[register], words[register]))
+        previous = words
+    return writes
 
 
 def main():
@@ -400,6 +444,46 @@ def main():
         [(model.ADDR_MU_SHIFT, 1), (model.ADDR_EPS, 0), (model.ADDR_SYMBOL, 1)],
         [],
         steady(STRESS_PEN), lambda index, symbol: STRESS_LINE + 0.3, signals=stress_signals)
+
+
+    # LINE MASK
+    # A stuck line 40 wins until it is masked. The pen then stands on, beside and between masked
+    # lines at line 0, line 63 and the partition boundaries 15/16 and 31/32, every line is masked
+    # once, and line 40 alone again.
+    masks = [[], [40], [0, 40], [0, 40], [63, 40], [63, 40], [15, 17, 40], [32, 40], [32, 40], range(64), [40]]
+    stream, _, _, _ = build(
+        "mask", 17, 64 * len(masks), 32, [], [],
+        steady(300.0), placed(20.2, 20.2, 0.0, 1.2, 63.0, 61.8, 16.0, 31.2, 32.0, 44.3, 44.3),
+        late_writes=symbol_mask_writes(masks), stuck=stuck_lines((0, 10, 40, 1000.0)))
+    peaks = [model.decode_report(word)["pos"] >> 8 for word in stream]
+    assert peaks == [40, 20, 1, 1, 62, 62, 16, 31, 33, 0, 44], peaks
+    assert stream[9] & 0xBFFF_FFFF == 0, f"{stream[9]:08x}"
+
+    # Mask moved from line 31 to 32 with the new bit first, across the end of symbol 1. A clk_dsp
+    # reset cuts symbol 3 halfway with the pen on line 31, after which the copy must be sent again
+    # and the integrators start from 0. From symbol 4 on, LINE_MASK0 changes between line 1 and
+    # line 30 (both stuck) at the end of every symbol, each write 8 cycles later than the one
+    # before. Line 1 arrives ahead of line 30 both in its partition and over the block, so a report
+    # that mixes the masks in arrival order shows the pen or line 1 where the whole masks show line
+    # 30 and line 1 in turn.
+    first, second = mask_words([1])[0], mask_words([30])[0]
+    restart = 224
+    late = [(64 + 61, 0, model.ADDR_LINE_MASK[1], 1), (128 + 4, 0, model.ADDR_LINE_MASK[0], 0),
+            (restart + 20, 0, model.ADDR_LINE_MASK[0], first)]
+    for step in range(MASK_STEPS):
+        late.append((restart + 64 * (1 + step) + 63, MASK_STEP_START + 8 * step, model.ADDR_LINE_MASK[0],
+                     second if step % 2 == 0 else first))
+    last = 5 + MASK_STEPS
+    stream, _, trace, _ = build(
+        "maskstep", 18, restart + 64 * (2 + MASK_STEPS), 32, [(model.ADDR_LINE_MASK[0], 1 << 31)],
+        [(restart, model.FLAG_RST_DSP_BEFORE)],
+        steady(300.0), placed(31.2, 31.2, 31.2, 31.2, 23.2),
+        late_writes=late, stuck=stuck_lines((0, last, 32, 800.0), (4, last, 1, 900.0), (4, last, 30, 700.0)))
+    peaks = [model.decode_report(word)["pos"] >> 8 for word in stream]
+    assert peaks[:4] == [32, 30, 31, 30], peaks
+    reports = [record["report"]["words"] for record in trace if record.get("symbol_end")]
+    choices = [index for index, words in enumerate(reports) if len(set(words)) > 1]
+    assert choices == list(range(4, 4 + MASK_STEPS)), choices
 
 
 if __name__ == "__main__":

@@ -1,6 +1,9 @@
 import math
+import os
+import sys
 
 # REGISTERS
+ADDR_ID = 0x000
 ADDR_CTRL = 0x004
 ADDR_MU_SHIFT = 0x008
 ADDR_EPS = 0x00C
@@ -10,6 +13,8 @@ ADDR_HOP_LINE = 0x018
 ADDR_GAP_LIMIT = 0x01C
 ADDR_PINC = (0x020, 0x024, 0x028, 0x02C)
 ADDR_THRESH = 0x030
+ADDR_LINE_MASK = (0x034, 0x038)
+ID_VALUE = 0x504E4302
 
 REGISTER_RESET = {
     ADDR_CTRL: 0x7,
@@ -24,6 +29,8 @@ REGISTER_RESET = {
     ADDR_PINC[2]: 0x3000,
     ADDR_PINC[3]: 0x3800,
     ADDR_THRESH: 0x1000,
+    ADDR_LINE_MASK[0]: 0,
+    ADDR_LINE_MASK[1]: 0,
 }
 
 REGISTER_MASK = {
@@ -39,6 +46,8 @@ REGISTER_MASK = {
     ADDR_PINC[2]: 0xFFFF,
     ADDR_PINC[3]: 0xFFFF,
     ADDR_THRESH: 0x1FFFFFF,
+    ADDR_LINE_MASK[0]: 0xFFFFFFFF,
+    ADDR_LINE_MASK[1]: 0xFFFFFFFF,
 }
 
 # SET FLAGS
@@ -68,6 +77,15 @@ RESET_WAIT_CYCLES = 3000 + 1000 + 13 + 1500
 IDLE_WAIT_CYCLES = 2000
 CLEAR_WAIT_CYCLES = 400
 AFE_IDLE_CYCLES = 3000 + 2 * 5
+
+# MASK TIMING
+# In clk_dsp cycles from line 0 of a set. A mask write started at w has landed by w + COPY_CYCLES (setup,
+# access and the 16 pclk cycles of the copy). The lanes take a set TAKE_CYCLES after its line 0, and the
+# lines of a symbol are taken to have reached the position unit ARRIVAL_CYCLES after its last set was
+# taken. The interface note bounds that only by the report write, so the figure is an allowance.
+COPY_CYCLES = 48
+TAKE_CYCLES = 64
+ARRIVAL_CYCLES = 3 * 128
 
 
 # INTEGER HELPERS
@@ -146,14 +164,34 @@ def updated_tap(tap, error, term):
 
 
 # POSITION AND REPORT WORD
-def interpolate(magnitudes):
+def masked_magnitudes(magnitudes, mask):
+    return [0 if (mask >> line) & 1 else magnitude for line, magnitude in enumerate(magnitudes)]
+
+
+def interpolate(magnitudes, mask=0):
+    lines = len(magnitudes)
+    values = masked_magnitudes(magnitudes, mask)
     peak = 0
-    for line, magnitude in enumerate(magnitudes):
-        if magnitude > magnitudes[peak]:
+    for line, value in enumerate(values):
+        if value > values[peak]:
             peak = line
-    left = magnitudes[peak - 1] if peak > 0 else 0
-    right = magnitudes[peak + 1] if peak < len(magnitudes) - 1 else 0
-    denominator = magnitudes[peak] - min(left, right)
+
+    # neighbours: None for a masked one, 0 off the edge
+    def neighbour(line):
+        if line < 0 or line >= lines:
+            return 0
+        if (mask >> line) & 1:
+            return None
+        return values[line]
+
+    left = neighbour(peak - 1)
+    right = neighbour(peak + 1)
+    if left is None:
+        left = 0 if right is None else right
+    if right is None:
+        right = left
+
+    denominator = values[peak] - min(left, right)
     numerator = 128 * (right - left)
     fraction = 0
     if denominator != 0:
@@ -162,9 +200,10 @@ def interpolate(magnitudes):
     return peak, position
 
 
-def report_word(dem_i, dem_q, hop, threshold):
-    magnitudes = [abs(i) + abs(q) for i, q in zip(dem_i, dem_q)]
-    peak, position = interpolate(magnitudes)
+# BIT takes the sign of the peak line's own dem_i, masked or not.
+def report_word(dem_i, dem_q, hop, threshold, mask=0):
+    magnitudes = masked_magnitudes([abs(i) + abs(q) for i, q in zip(dem_i, dem_q)], mask)
+    peak, position = interpolate(magnitudes, mask)
     present = int(magnitudes[peak] >= threshold)
     bit = int(dem_i[peak] < 0)
     magnitude = min(magnitudes[peak] >> 10, 16383)
@@ -236,6 +275,10 @@ class Config:
     def thresh(self):
         return self.registers[ADDR_THRESH]
 
+    @property
+    def line_mask(self):
+        return self.registers[ADDR_LINE_MASK[0]] | (self.registers[ADDR_LINE_MASK[1]] << 32)
+
 
 # REPORT BUFFERS
 class ReportBuffers:
@@ -243,27 +286,32 @@ class ReportBuffers:
 
     def __init__(self):
         self.stream = []
+        self.alternates = []
         self.reset()
 
     def reset(self):
         self.fill = []
+        self.fill_alternates = []
         self.truncated = False
         self.truncations = 0
         self.frame_drops = 0
 
-    def write(self, word):
+    def write(self, word, alternate=None):
         if len(self.fill) >= BUFFER_WORDS:
             if not self.truncated:
                 self.truncated = True
                 self.truncations = min(self.truncations + 1, COUNTER_MAX)
             return
         self.fill.append(word)
+        self.fill_alternates.append(word if alternate is None else alternate)
 
     def frame(self):
         if not self.fill:
             return
         self.stream.extend(self.fill)
+        self.alternates.extend(self.fill_alternates)
         self.fill = []
+        self.fill_alternates = []
         self.truncated = False
 
 
@@ -360,11 +408,11 @@ class Canceller:
 
     def flush_reports(self, written_before=None):
         kept = []
-        for end_index, word in self.pending_reports:
+        for end_index, word, alternate in self.pending_reports:
             if written_before is None or end_index < written_before:
-                self.reports.write(word)
+                self.reports.write(word, alternate)
             else:
-                kept.append((end_index, word))
+                kept.append((end_index, word, alternate))
         self.pending_reports = kept
 
     def discard(self):
@@ -377,7 +425,7 @@ class Canceller:
         self.last_begin = time
 
     # one set through the lanes
-    def process(self, samples, reference_word, index=None):
+    def process(self, samples, reference_word, index=None, masks=None):
         config = self.config
         previous_references = self.references()
         terms = [update_term(self.gain, value, config.mu_shift) for value in previous_references]
@@ -436,10 +484,10 @@ class Canceller:
         }
         if self.processed % symbol_sets == 0:
             record["symbol_end"] = True
-            record["report"] = self.end_symbol(hop, index)
+            record["report"] = self.end_symbol(hop, index, masks)
         return record
 
-    def end_symbol(self, hop, index):
+    def end_symbol(self, hop, index, masks=None):
         shift = self.config.symbol_shift
         dem_i = [to_signed(floor_shift(value, shift), 24) for value in self.integrator_i]
         dem_q = [to_signed(floor_shift(value, shift), 24) for value in self.integrator_q]
@@ -447,10 +495,12 @@ class Canceller:
         self.integrator_q = [0] * LINES
         self.estimate_i = [sat16(floor_shift(value, 8)) for value in dem_i]
         self.estimate_q = [sat16(floor_shift(value, 8)) for value in dem_q]
-        word = report_word(dem_i, dem_q, hop, self.config.thresh)
+        if masks is None:
+            masks = [self.config.line_mask]
+        words = [report_word(dem_i, dem_q, hop, self.config.thresh, mask) for mask in masks]
         if self.config.rpt_en:
-            self.pending_reports.append((index, word))
-        return {"word": word, "dem_i": dem_i, "dem_q": dem_q}
+            self.pending_reports.append((index, words[0], words[-1]))
+        return {"word": words[0], "words": words, "masks": masks, "dem_i": dem_i, "dem_q": dem_q}
 
     def registers(self):
         return {
@@ -465,41 +515,85 @@ class Canceller:
 REGISTER_ORDER = ("SETS", "OVERRUNS", "DISCARDS", "FRAME_DROPS", "TRUNCATIONS")
 
 
-def run(writes, sets, flags, spacing, afe_cycles=4):
+def delivery_times(flags, spacing, afe_cycles=4):
+    """clk_dsp cycle at which the bench drives line 0 of every set."""
+    times = []
+    time = 0
+    for index, set_flags in enumerate(flags):
+        if index > 0:
+            time += spacing * afe_cycles
+        if set_flags & FLAG_RST_DSP_BEFORE:
+            time += RESET_WAIT_CYCLES
+        if set_flags & FLAG_IDLE_BEFORE:
+            time += IDLE_WAIT_CYCLES
+        if set_flags & FLAG_AFE_IDLE_BEFORE:
+            time += AFE_IDLE_CYCLES
+        if set_flags & FLAG_CLEAR_BEFORE:
+            time += CLEAR_WAIT_CYCLES + 512
+        if set_flags & FLAG_CLEAR_HOP_BEFORE:
+            time += CLEAR_WAIT_CYCLES + 128
+        times.append(time)
+    return times
+
+
+# MASK WRITES DURING A CASE
+# Each write is (set, delay, address, data): started delay clk_dsp cycles after line 0 of the set is driven.
+def symbol_masks(writes, late_writes, times, index):
+    """Masks that the report of a symbol ending with set index may use, oldest first.
+
+    A write that lands before the lanes take the set is in force, one started after the lines have
+    arrived is not, and each write in between adds the mask it makes as a choice.
+    """
+    start = times[index] + TAKE_CYCLES - COPY_CYCLES
+    end = times[index] + TAKE_CYCLES + ARRIVAL_CYCLES
+    timed = sorted((times[set_index] + delay, address, data) for set_index, delay, address, data in late_writes)
+    config = Config(writes)
+    for cycle, address, data in timed:
+        if cycle < start:
+            config.write(address, data)
+    masks = [config.line_mask]
+    for cycle, address, data in timed:
+        if start <= cycle < end:
+            config.write(address, data)
+            if config.line_mask != masks[-1]:
+                masks.append(config.line_mask)
+    if len(masks) > 2:
+        raise ValueError(f"set {index}: {len(masks)} masks may meet one symbol end")
+    return masks
+
+
+def run_choices(writes, sets, flags, spacing, afe_cycles=4, late_writes=()):
     """Run a case: sets are (samples of lines 0 to 63, reference word), flags one word per set.
 
-    Returns the report words in stream order, the final counters and a record per set.
+    Returns the report words in stream order, the word accepted instead of each (the same word where
+    the mask is decided), the final counters and a record per set.
     """
     if spacing < 16:
         raise ValueError("spacing below one set")
     if spacing * afe_cycles < SET_CYCLES:
         raise ValueError("sets offered faster than the lanes take them: overruns are not modelled")
+    for _, _, address, _ in late_writes:
+        if address not in ADDR_LINE_MASK:
+            raise ValueError(f"only the line mask is written during a case, not 0x{address:03X}")
     config = Config(writes)
     block = Canceller(config)
     trace = []
-    time = 0
+    times = delivery_times(flags, spacing, afe_cycles)
     for index, ((samples, reference_word), set_flags) in enumerate(zip(sets, flags)):
-        if index > 0:
-            time += spacing * afe_cycles
+        time = times[index]
 
         # before the set
         if set_flags & FLAG_RST_DSP_BEFORE:
             block.frame_strobe()
             block.reset_dsp()
-            time += RESET_WAIT_CYCLES
-        if set_flags & FLAG_IDLE_BEFORE:
-            time += IDLE_WAIT_CYCLES
         if set_flags & FLAG_AFE_IDLE_BEFORE:
             # every report is written before the first strobe, and the second finds nothing filled
             block.frame_strobe()
             block.frame_strobe()
-            time += AFE_IDLE_CYCLES
         if set_flags & FLAG_CLEAR_BEFORE:
             block.clear_taps()
-            time += CLEAR_WAIT_CYCLES + 512
         if set_flags & FLAG_CLEAR_HOP_BEFORE:
             block.clear_taps((set_flags >> 8) & 3)
-            time += CLEAR_WAIT_CYCLES + 128
 
         # strobes during delivery
         if set_flags & FLAG_LINE:
@@ -519,14 +613,22 @@ def run(writes, sets, flags, spacing, afe_cycles=4):
             if abs(interval - config.gap_limit) <= 8:
                 raise ValueError(f"set {index}: interval {interval} too close to GAP_LIMIT")
         block.begin(time)
-        record = block.process(samples, reference_word, index)
+        masks = None
+        if late_writes and (block.processed + 1) % (1 << config.symbol_shift) == 0:
+            masks = symbol_masks(writes, late_writes, times, index)
+        record = block.process(samples, reference_word, index, masks)
         record["lost"] = False
         trace.append(record)
 
     # release after the last set
     block.frame_strobe()
     registers = block.registers()
-    return block.reports.stream, registers, trace
+    return block.reports.stream, block.reports.alternates, registers, trace
+
+
+def run(writes, sets, flags, spacing, afe_cycles=4, late_writes=()):
+    stream, _, registers, trace = run_choices(writes, sets, flags, spacing, afe_cycles, late_writes)
+    return stream, registers, trace
 
 
 # CASE FOLDERS
@@ -548,10 +650,20 @@ def load_case(folder):
     return writes, sets, flags, spacing
 
 
+# masks.hex: the number of writes, then set, delay, address and data of each
+def load_late_writes(folder):
+    path = f"{folder}/masks.hex"
+    if not os.path.exists(path):
+        return []
+    words = read_hex(path)
+    return [tuple(words[1 + 4 * index:5 + 4 * index]) for index in range(words[0])]
+
+
 def main(arguments):
     folder = arguments[0]
     writes, sets, flags, spacing = load_case(folder)
-    stream, registers, trace = run(writes, sets, flags, spacing)
+    late_writes = load_late_writes(folder)
+    stream, alternates, registers, trace = run_choices(writes, sets, flags, spacing, late_writes=late_writes)
     if "--trace" in arguments:
         for record in trace:
             if record["lost"]:
@@ -560,18 +672,21 @@ def main(arguments):
             print(f"set {record['index']:4d} count {record['count']:4d} hop {record['hop']}"
                   f" phase {record['phase']:04x} update {int(record['update'])}"
                   f" res0 {record['residuals'][0]:5d} err0 {record['errors'][0]:5d}")
-    for word in stream:
-        print(f"{word:08x} {decode_report(word)}")
+    for word, alternate in zip(stream, alternates):
+        other = f" or {alternate:08x} {decode_report(alternate)}" if alternate != word else ""
+        print(f"{word:08x} {decode_report(word)}{other}")
     print(" ".join(f"{key} {registers[key]}" for key in REGISTER_ORDER))
     expected = read_hex(f"{folder}/expect.hex")
     expected_registers = read_hex(f"{folder}/regs.hex")
-    same = stream == expected and all(
+    if os.path.exists(f"{folder}/either.hex"):
+        same_alternates = alternates == read_hex(f"{folder}/either.hex")
+    else:
+        same_alternates = alternates == stream
+    same = stream == expected and same_alternates and all(
         want == 0xFFFFFFFF or want == registers[key] for key, want in zip(REGISTER_ORDER, expected_registers))
     print("matches the case files" if same else "DIFFERS from the case files")
     return 0 if same else 1
 
 
 if __name__ == "__main__":
-    import sys
-
     sys.exit(main(sys.argv[1:]))

@@ -161,6 +161,129 @@ def test_idle_front_end():
     assert registers["FRAME_DROPS"] == 0
 
 
+# LINE MASK
+def line_magnitudes(values):
+    magnitudes = [0] * 64
+    for line, value in values.items():
+        magnitudes[line] = value
+    return magnitudes
+
+
+def mask_of(*lines):
+    return sum(1 << line for line in lines)
+
+
+def test_mask_registers():
+    config = model.Config()
+    assert model.ID_VALUE == 0x504E4302
+    assert config.line_mask == 0
+    config.write(model.ADDR_LINE_MASK[0], 0x8000_0001)
+    config.write(model.ADDR_LINE_MASK[1], 0xFFFF_FFFF)
+    assert config.registers[model.ADDR_LINE_MASK[0]] == 0x8000_0001
+    assert config.line_mask == 0xFFFF_FFFF_8000_0001
+    assert config.line_mask >> 32 & 1 and config.line_mask >> 31 & 1 and not config.line_mask >> 30 & 1
+
+
+def test_stuck_line_masked():
+    # m40 stuck at 900000, pen on 20: num = 128 x 3000, den = 9000 - 3000, frac 64
+    magnitudes = line_magnitudes({19: 3000, 20: 9000, 21: 6000, 40: 900000})
+    assert model.interpolate(magnitudes) == (40, 10240)
+    assert model.interpolate(magnitudes, mask_of(40)) == (20, 5184)
+    word = model.report_word(magnitudes, [0] * 64, 1, 0x1000, mask_of(40))
+    assert model.decode_report(word) == {"present": 1, "bit": 0, "hop": 1, "pos": 5184, "mag": 8}
+
+
+def test_pen_beside_masked_line():
+    # Line 32 masked, pen on 31. A masked neighbour read as 0 would give frac -76 (30.70 lines).
+    magnitudes = line_magnitudes({30: 6000, 31: 10000, 32: 8000})
+    assert model.interpolate(magnitudes, mask_of(32)) == (31, 7936)
+    assert model.interpolate(magnitudes) == (31, 7936 + 128 * 2000 // 4000)
+
+
+def test_pen_on_masked_line():
+    # The peak moves to line 31 and frac is 0 toward 32, where 0 for line 32 would give frac -27
+    magnitudes = line_magnitudes({30: 1500, 31: 7000, 32: 10000, 33: 6000, 34: 1000})
+    assert model.interpolate(magnitudes, mask_of(32)) == (31, 7936)
+    word = model.report_word(magnitudes, [0] * 64, 0, 0x1000, mask_of(32))
+    assert model.decode_report(word)["mag"] == 7000 >> 10
+
+
+def test_pen_between_masked_lines():
+    # Both neighbours masked: num = 0 and den = m16
+    magnitudes = line_magnitudes({15: 5000, 16: 9000, 17: 4000})
+    assert model.interpolate(magnitudes, mask_of(15, 17)) == (16, 4096)
+    assert model.interpolate(magnitudes, mask_of(15)) == (16, 4096)
+    # 17 alone masked takes line 15's value
+    assert model.interpolate(magnitudes, mask_of(17)) == (16, 4096)
+
+
+def test_mask_at_line_0():
+    magnitudes = line_magnitudes({0: 9000, 1: 5000, 2: 1000})
+    assert model.interpolate(magnitudes, mask_of(0)) == (1, 256)
+    magnitudes = line_magnitudes({0: 5000, 1: 9000, 2: 3000})
+    assert model.interpolate(magnitudes, mask_of(0)) == (1, 256)
+    # off the edge on the left, masked on the right
+    magnitudes = line_magnitudes({0: 9000, 1: 5000})
+    assert model.interpolate(magnitudes, mask_of(1)) == (0, 0)
+
+
+def test_mask_at_line_63():
+    magnitudes = line_magnitudes({61: 2000, 62: 5000, 63: 9000})
+    assert model.interpolate(magnitudes, mask_of(63)) == (62, 15872)
+    magnitudes = line_magnitudes({62: 5000, 63: 9000})
+    assert model.interpolate(magnitudes, mask_of(62)) == (63, 16128)
+
+
+def test_every_line_masked():
+    # peak at line 0 with m = 0; BIT still takes line 0's own dem_i
+    dem_i = [-50000] * 64
+    dem_q = [20000] * 64
+    word = model.report_word(dem_i, dem_q, 3, 0x1000, (1 << 64) - 1)
+    assert word == 0x7000_0000
+    assert model.decode_report(word) == {"present": 0, "bit": 1, "hop": 3, "pos": 0, "mag": 0}
+
+
+def test_masked_ties_keep_lowest_line():
+    magnitudes = [7000] * 64
+    assert model.interpolate(magnitudes, mask_of(*range(10))) == (10, 2560)
+
+
+def test_mask_timing():
+    # line 0 of set n at 128 n; the symbol ending with set 63 is decided outside 8080 to 8511
+    times = [128 * index for index in range(128)]
+    old = [(model.ADDR_LINE_MASK[0], 1)]
+    assert model.symbol_masks(old, [(63, 15, model.ADDR_LINE_MASK[0], 2)], times, 63) == [2]
+    assert model.symbol_masks(old, [(63, 16, model.ADDR_LINE_MASK[0], 2)], times, 63) == [1, 2]
+    assert model.symbol_masks(old, [(63, 447, model.ADDR_LINE_MASK[0], 2)], times, 63) == [1, 2]
+    assert model.symbol_masks(old, [(63, 448, model.ADDR_LINE_MASK[0], 2)], times, 63) == [1]
+
+
+def test_mask_move_order():
+    # Moving the mask from line 31 to 32 across the symbol end at set 63: new bit first keeps
+    # one of the two lines masked, the other order can leave neither masked.
+    times = [128 * index for index in range(128)]
+    start = [(model.ADDR_LINE_MASK[0], 1 << 31)]
+    ordered = [(62, 0, model.ADDR_LINE_MASK[1], 1), (63, 100, model.ADDR_LINE_MASK[0], 0)]
+    reversed_order = [(62, 0, model.ADDR_LINE_MASK[0], 0), (63, 100, model.ADDR_LINE_MASK[1], 1)]
+    assert model.symbol_masks(start, ordered, times, 63) == [mask_of(31, 32), mask_of(32)]
+    assert model.symbol_masks(start, reversed_order, times, 63) == [0, mask_of(32)]
+
+
+def test_mask_choices_in_run():
+    writes = [(model.ADDR_LINE_MASK[1], 1)]
+    late = [(63, 100, model.ADDR_LINE_MASK[1], 2), (100, 0, model.ADDR_LINE_MASK[1], 4)]
+    silent = [([0] * 64, 0)] * 128
+    stream, alternates, _, trace = model.run_choices(writes, silent, [0] * 128, 32, late_writes=late)
+    assert trace[63]["report"]["masks"] == [1 << 32, 2 << 32]
+    assert trace[127]["report"]["masks"] == [4 << 32]
+    assert len(stream) == len(alternates) == 2
+    try:
+        model.run_choices([], silent, [0] * 128, 32, late_writes=[(1, 0, model.ADDR_THRESH, 0)])
+    except ValueError:
+        return
+    raise AssertionError("a write other than the mask was taken during a case")
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0

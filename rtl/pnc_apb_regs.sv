@@ -33,6 +33,7 @@ module pnc_apb_regs
   output logic [15:0] cfg_pinc2,
   output logic [15:0] cfg_pinc3,
   output logic [24:0] cfg_thresh,
+  output logic [63:0] cfg_line_mask,  // a set bit takes its line out of the position search
 
   // COMMAND AND STATUS
   output logic        cmd_clear,
@@ -83,7 +84,7 @@ module pnc_apb_regs
     thresh:    25'h0001000
   };
 
-  localparam logic [31:0] ID_VALUE = 32'h504E4301;
+  localparam logic [31:0] ID_VALUE = 32'h504E4302;
 
   // Word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -99,6 +100,8 @@ module pnc_apb_regs
   localparam logic [9:0] ADDR_PINC2 = 10'h00A;
   localparam logic [9:0] ADDR_PINC3 = 10'h00B;
   localparam logic [9:0] ADDR_THRESH = 10'h00C;
+  localparam logic [9:0] ADDR_LINE_MASK0 = 10'h00D;
+  localparam logic [9:0] ADDR_LINE_MASK1 = 10'h00E;
   localparam logic [9:0] ADDR_CMD = 10'h010;
   localparam logic [9:0] ADDR_STATUS = 10'h011;
   localparam logic [9:0] ADDR_TRUNCATIONS = 10'h016;
@@ -142,6 +145,12 @@ module pnc_apb_regs
   logic        acc_done;
   logic [9:0]  unused_bits;
 
+  // Line mask: separate registers beside the configuration struct, so that
+  // no register of the struct changes its name or bits
+  logic [63:0] line_mask;
+  logic [63:0] snapshot_mask;   // held with the snapshot
+  logic        mask_write;
+
   // clk_dsp side, read in pclk only after the acknowledge
   logic [31:0] resp_data;
   logic        resp_error;
@@ -153,8 +162,8 @@ module pnc_apb_regs
     .q     (dsp_up)
   );
 
-  // Address bits [1:0] and the upper data bits are ignored
-  assign unused_bits = {apb_paddr[1:0], apb_pwdata[31:25], cfg_done};
+  // Address bits [1:0] are ignored; the upper data bits reach only the line mask
+  assign unused_bits = {apb_paddr[1:0], 7'd0, cfg_done};
 
   // Access decode
   assign word = apb_paddr[11:2];
@@ -178,11 +187,14 @@ module pnc_apb_regs
       ADDR_PINC2:     local_rdata = {16'd0, live.pinc2};
       ADDR_PINC3:     local_rdata = {16'd0, live.pinc3};
       ADDR_THRESH:    local_rdata = {7'd0, live.thresh};
+      ADDR_LINE_MASK0: local_rdata = line_mask[31:0];
+      ADDR_LINE_MASK1: local_rdata = line_mask[63:32];
       default:        mapped = (word >= ADDR_CMD) && (word <= ADDR_TRUNCATIONS);
     endcase
   end
 
   assign config_write = access && write && (word >= ADDR_CTRL) && (word <= ADDR_THRESH);
+  assign mask_write = access && write && ((word == ADDR_LINE_MASK0) || (word == ADDR_LINE_MASK1));
 
   // Writes of CMD and reads of STATUS and the counters cross to clk_dsp
   assign dsp_access = write ? (word == ADDR_CMD) : ((word >= ADDR_STATUS) && (word <= ADDR_TRUNCATIONS));
@@ -210,6 +222,19 @@ module pnc_apb_regs
         ADDR_PINC3:     live.pinc3 <= apb_pwdata[15:0];
         default:        live.thresh <= apb_pwdata[24:0];
       endcase
+    end
+  end
+
+  // Line mask registers
+  always_ff @(posedge pclk or negedge presetn_sync_n) begin
+    if (!presetn_sync_n) begin
+      line_mask <= '0;
+    end else if (mask_write) begin
+      if (word == ADDR_LINE_MASK0) begin
+        line_mask[31:0] <= apb_pwdata;
+      end else begin
+        line_mask[63:32] <= apb_pwdata;
+      end
     end
   end
 
@@ -271,7 +296,7 @@ module pnc_apb_regs
   always_ff @(posedge pclk or negedge presetn_sync_n) begin
     if (!presetn_sync_n) begin
       cfg_dirty <= 1'b1;
-    end else if (config_write || !dsp_up) begin
+    end else if (config_write || mask_write || !dsp_up) begin
       cfg_dirty <= 1'b1;
     end else if (cfg_start && cfg_idle) begin
       cfg_dirty <= 1'b0;
@@ -282,6 +307,12 @@ module pnc_apb_regs
   always_ff @(posedge pclk) begin
     if (cfg_start && cfg_idle) begin
       snapshot <= live;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (cfg_start && cfg_idle) begin
+      snapshot_mask <= line_mask;
     end
   end
 
@@ -330,6 +361,7 @@ module pnc_apb_regs
   // CLK_DSP DOMAIN
 
   config_t     copy;
+  logic [63:0] copy_mask;
   logic [2:0]  dsp_op;          // request captured at the take
   logic [3:0]  dsp_cmd;
   logic        dsp_answer;
@@ -349,6 +381,15 @@ module pnc_apb_regs
     end
   end
 
+  // Line mask copy, taken with the configuration copy as one set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_mask <= '0;
+    end else if (cfg_take) begin
+      copy_mask <= snapshot_mask;
+    end
+  end
+
   assign cfg_adapt_en = copy.adapt_en;
   assign cfg_pen_en = copy.pen_en;
   assign cfg_rpt_en = copy.rpt_en;
@@ -363,6 +404,7 @@ module pnc_apb_regs
   assign cfg_pinc2 = copy.pinc2;
   assign cfg_pinc3 = copy.pinc3;
   assign cfg_thresh = copy.thresh;
+  assign cfg_line_mask = copy_mask;
 
   // Counters
   always_ff @(posedge clk or negedge rst_n) begin

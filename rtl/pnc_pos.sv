@@ -15,6 +15,7 @@ module pnc_pos
   input  logic [HOP_W-1:0]        sym_hop,
   input  logic [24:0]             cfg_thresh,
   input  logic                    cfg_rpt_en,
+  input  logic [63:0]             cfg_line_mask,   // a set bit takes line L out of the search
 
   // REPORT WRITE
   output logic                    rpt_wr,
@@ -48,6 +49,26 @@ module pnc_pos
   logic [PARTS-1:0][LINE_W-1:0]      mag_line;
   logic [PARTS-1:0]                  mag_negative;
 
+  // LINE MASK OF THE SYMBOL
+  // Taken whole as line 0 enters the magnitude pipeline, so that a copy that
+  // lands while the symbol's lines arrive leaves the symbol on one mask.
+  logic [63:0]                       symbol_mask;
+  logic [PARTS-1:0]                  abs_masked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_mask <= '0;
+    end else if (dem_valid[0] && (dem_line[0] == '0)) begin
+      symbol_mask <= cfg_line_mask;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < PARTS; k++) begin
+      abs_masked[k] = symbol_mask[{2'(k), abs_line[k]}];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < PARTS; k++) begin
@@ -72,7 +93,7 @@ module pnc_pos
           abs_negative[k] <= dem_i[k][DEM_W-1];
         end
         if (abs_valid[k]) begin
-          mag[k] <= MAG_W'(abs_i[k]) + MAG_W'(abs_q[k]);
+          mag[k] <= abs_masked[k] ? '0 : MAG_W'(abs_i[k]) + MAG_W'(abs_q[k]);
           mag_line[k] <= abs_line[k];
           mag_negative[k] <= abs_negative[k];
         end
@@ -170,10 +191,38 @@ module pnc_pos
   logic [13:0]           magnitude;
   logic                  div_busy;
   logic [NUM_W-6:0]      unused_bits;
+  logic [5:0]            best_global;      // global line of the peak, before it is registered
+  logic                  left_masked;
+  logic                  right_masked;
+  logic [MAG_W-1:0]      near_left;
+  logic [MAG_W-1:0]      near_right;
 
   assign best_line = peak_line[best_part];
   assign at_first_line = (best_line == '0);
   assign at_last_line = (best_line == LINE_W'(LAST_LINE));
+
+  // A masked neighbour takes the other neighbour's value, so frac is 0
+  // toward it; masked lines already read 0, as do lines off the edge.
+  assign best_global = {best_part, best_line};
+  assign left_masked = (best_global != 6'd0) && symbol_mask[best_global - 6'd1];
+  assign right_masked = (best_global != 6'd63) && symbol_mask[best_global + 6'd1];
+
+  always_comb begin
+    if (!at_first_line) begin
+      near_left = left_mag[best_part];
+    end else if (best_part == '0) begin
+      near_left = '0;
+    end else begin
+      near_left = last_mag[best_part - 2'd1];
+    end
+    if (!at_last_line) begin
+      near_right = right_mag[best_part];
+    end else if (best_part == 2'(PARTS - 1)) begin
+      near_right = '0;
+    end else begin
+      near_right = first_mag[best_part + 2'd1];
+    end
+  end
 
   // |num| is at most 128 den, so the quotient fits in its low 8 bits
   assign unused_bits = {div_busy, quotient[NUM_W-1:8], position_raw[15:14]};
@@ -231,20 +280,8 @@ module pnc_pos
           pk <= {best_part, best_line};
           pk_mag <= best_mag;
           pk_negative <= peak_negative[best_part];
-          if (!at_first_line) begin
-            mag_left <= left_mag[best_part];
-          end else if (best_part == '0) begin
-            mag_left <= '0;
-          end else begin
-            mag_left <= last_mag[best_part - 2'd1];
-          end
-          if (!at_last_line) begin
-            mag_right <= right_mag[best_part];
-          end else if (best_part == 2'(PARTS - 1)) begin
-            mag_right <= '0;
-          end else begin
-            mag_right <= first_mag[best_part + 2'd1];
-          end
+          mag_left <= left_masked ? near_right : near_left;
+          mag_right <= right_masked ? near_left : near_right;
           state <= POS_DIFFERENCE;
         end
 

@@ -94,6 +94,7 @@ module pnc_top
   logic [15:0]       cfg_pinc2;
   logic [15:0]       cfg_pinc3;
   logic [24:0]       cfg_thresh;
+  logic [63:0]       cfg_line_mask;
   logic              cmd_clear;
   logic              cmd_one_hop;
   logic [HOP_W-1:0]  cmd_hop;
@@ -431,6 +432,7 @@ module pnc_top
     .sym_hop    (sym_hop),
     .cfg_thresh (cfg_thresh),
     .cfg_rpt_en (cfg_rpt_en),
+    .cfg_line_mask (cfg_line_mask),
     .rpt_wr     (rpt_wr),
     .rpt_word   (rpt_word)
   );
@@ -477,6 +479,7 @@ module pnc_top
     .cfg_pinc2      (cfg_pinc2),
     .cfg_pinc3      (cfg_pinc3),
     .cfg_thresh     (cfg_thresh),
+    .cfg_line_mask  (cfg_line_mask),
     .cmd_clear      (cmd_clear),
     .cmd_one_hop    (cmd_one_hop),
     .cmd_hop        (cmd_hop),
