@@ -12,7 +12,7 @@ include tools/pnr.mk
 	route-part route-top route handoff \
 	views-part pictures check-floorplan check-floorplan-broken clean-layout FORCE
 
-all: place cts route pictures check-floorplan eco-gds eco-picture
+all: place cts route pictures check-floorplan
 
 # CONTENT STAMPS
 # A stamp holds the sums of its inputs and is rewritten only when they change, so a stage reruns on new
@@ -103,7 +103,7 @@ route: route-part route-top
 
 # HANDOFF
 # Routed database, DEF, GDS, abstract, timing views, netlist, parasitics and both modes' constraints of each
-# level, and then of the ECO top of revision 2 (eco/line_mask/checks.mk). The constraints are copies, one for each mode and corner, with the port budgets resolved on the routed
+# level. The constraints are copies, one for each mode and corner, with the port budgets resolved on the routed
 # database at that corner, in a session that also times the committed constraints as the sign-off does. Each copy
 # is then timed in a plain timer on the netlist, and the rule fails where the copy needs the sign-off command's
 # procedures, where reading it gives other messages, or where the two worst slacks part by more than the margin.
@@ -147,7 +147,6 @@ handoff: route $(PART_VIEWS) $(call view_files,pnc_top)
 	python3 flow/handoff_compare.py --report $(HANDOFF)/timing.rpt --margin $(HANDOFF_MARGIN) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(level):$(mode):$(corner):$(HANDOFF)/$(level)/logs)))
-	$(MAKE) --no-print-directory eco-handoff
 
 # PICTURES
 PICTURES := $(foreach level,$(PART) $(TOP),$(foreach stage,floorplan place route,$(level)/pictures/$(stage).png))
@@ -184,5 +183,3 @@ include tools/sim.mk
 include tools/checks.mk
 include scripts/checks.mk
 include ci.mk
-include eco/line_mask/eco.mk
-include eco/line_mask/checks.mk

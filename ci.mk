@@ -1,5 +1,5 @@
 # CONTINUOUS INTEGRATION AND SIGN-OFF
-.PHONY: ci model-check route-check route-check-broken signoff signoff-part signoff-top signoff-line-mask readme-pictures
+.PHONY: ci model-check route-check route-check-broken signoff signoff-part signoff-top readme-pictures
 
 ci:
 	bash scripts/ci.sh
@@ -8,9 +8,9 @@ model-check:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
-# Router violations and negative slack fail unless signoff/pending lists them, on both levels and the ECO top
-route-check: route eco-route
-	python3 scripts/route_check.py $(BUILD) signoff/pending pnc_top_line_mask=$(ECO)
+# Router violations and negative slack fail unless signoff/pending lists them, on both levels
+route-check: route
+	python3 scripts/route_check.py $(BUILD) signoff/pending
 
 # The check must fail on copies of the final reports with a setup miss and a router violation added
 BROKEN_ROUTE := $(BUILD)/checks/broken_route
@@ -26,17 +26,12 @@ route-check-broken: route
 # Whole sign-off of both levels, the partition first, then the project's own checks. A run after a change that
 # moves the recorded figures takes SIGNOFF_FLAGS=--record, and runs/signoff.csv is then committed.
 SIGNOFF_FLAGS ?=
-# The ECO top of revision 2 is signed off after both released levels, with the same own checks on its layout,
-# and release 1.1's GDS must still come out unchanged.
 signoff-part: handoff
 	signoff run signoff/pnc_part.toml $(SIGNOFF_FLAGS)
 signoff-top: signoff-part
 	signoff run signoff/pnc_top.toml $(SIGNOFF_FLAGS)
-signoff-line-mask: signoff-top
-	signoff run signoff/pnc_top_line_mask.toml $(SIGNOFF_FLAGS)
-signoff: signoff-line-mask checks check-scan check-xprop check-floorplan check-release-gds
+signoff: signoff-top checks check-scan check-xprop check-floorplan
 	$(MAKE) equiv-part equiv-top
-	$(MAKE) eco-checks eco-equiv eco-directed eco-assertions
 
 # The README's picture of the routed top, with the partitions' and RAMs' layouts in place (doc/images)
 readme-pictures: $(TOP)/final/final.gds

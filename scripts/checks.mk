@@ -1,6 +1,6 @@
 CHECKS ?= $(BUILD)/checks
 
-# The top's routed layout that the checks judge: the released one, or the ECO's with the released partition
+# The top's routed layout that the checks judge, which another layout of the top can replace
 TOP_FINAL ?= $(TOP)/final
 export CHECK_TOP_FINAL := $(TOP_FINAL)
 CHECK_OPENROAD ?= $(OPENROAD) -threads 4 -exit -no_splash

@@ -21,14 +21,14 @@ step() {
 }
 
 # FUNCTION
-# The two levels' mutant runs are the longest steps, so they run side by side.
+# The mutant runs are the longest steps. The top's mutants run apart from its bench and coverage, with the most
+# cores, and all three sign-off runs go side by side.
 function_part() {
   step function_part signoff run signoff/pnc_part.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function_part"
 }
 
-# The ECO's configuration runs its lock, design and bench checks on the patched sources
-function_line_mask() {
-  step function_line_mask signoff run signoff/pnc_top_line_mask.toml --only lock,design,bench -j 4 --out "$out/function_line_mask"
+function_top() {
+  step function_top signoff run signoff/pnc_top.toml --only lock,design,bench,coverage -j 3 --out "$out/function_top"
 }
 
 functional() {
@@ -38,11 +38,11 @@ functional() {
   step directed make -j 3 sim-strobe3 sim-shiftfunc sim-presetnwin
   function_part >"$out/function_part.txt" 2>&1 &
   local part_pid=$!
-  function_line_mask >"$out/function_line_mask.txt" 2>&1 &
-  local line_mask_pid=$!
-  step function_top signoff run signoff/pnc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function_top"
-  wait $part_pid $line_mask_pid
-  cat "$out/function_part.txt" "$out/function_line_mask.txt"
+  function_top >"$out/function_top.txt" 2>&1 &
+  local top_pid=$!
+  step mutants_top signoff run signoff/pnc_top.toml --only mutants -j 6 --out "$out/mutants_top"
+  wait $part_pid $top_pid
+  cat "$out/function_part.txt" "$out/function_top.txt"
 }
 
 # LAYOUT
@@ -51,13 +51,9 @@ physical() {
   step route_check make route-check
   step equiv_part make equiv-part
   step equiv_top make equiv-top
-  step equiv_line_mask make eco-equiv
   step early_part signoff run signoff/pnc_part.toml --early build/pnc_part/layout/place.def --out "$out/early_part"
   step early_top signoff run signoff/pnc_top.toml --early build/pnc_top/layout/place.def --out "$out/early_top"
 }
-
-# The patched sources are written once, ahead of both branches that read them
-step line_mask_sources make eco-src >"$out/sources.txt" 2>&1
 
 functional >"$out/functional.txt" 2>&1 &
 functional_pid=$!
@@ -66,8 +62,8 @@ physical_pid=$!
 wait $functional_pid
 wait $physical_pid
 
-cat "$out/sources.txt" "$out/functional.txt" "$out/physical.txt"
-passed=$(cat "$out/sources.txt" "$out/functional.txt" "$out/physical.txt" | grep -c '^PASS')
-failed=$(cat "$out/sources.txt" "$out/functional.txt" "$out/physical.txt" | grep -c '^FAIL')
+cat "$out/functional.txt" "$out/physical.txt"
+passed=$(cat "$out/functional.txt" "$out/physical.txt" | grep -c '^PASS')
+failed=$(cat "$out/functional.txt" "$out/physical.txt" | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -29,11 +29,11 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 3.6]
 
-# APB accesses are word aligned, and no register is wider than 25 bits
+# APB accesses are word aligned
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are addressed by word with apb_paddr[11:2], and the widest register takes apb_pwdata[24:0]"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are addressed by word with apb_paddr[11:2]"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -88,8 +88,8 @@ reason = "request and acknowledge of a register handshake, each into a two-flop 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.snapshot*", "u_apb_regs.acc_op*", "u_apb_regs.acc_cmd*", "u_apb_regs.resp_data*", "u_apb_regs.resp_error*"]
-reason = "held data of a request/acknowledge handshake, stable from before the request until after the acknowledge"
+from = ["u_apb_regs.snapshot*", "u_apb_regs.snapshot_mask*", "u_apb_regs.acc_op*", "u_apb_regs.acc_cmd*", "u_apb_regs.resp_data*", "u_apb_regs.resp_error*"]
+reason = "held data of a request/acknowledge handshake, stable from before the request until after the acknowledge; the line mask travels in the configuration snapshot"
 
 [[crossing]]
 scheme = "synchroniser"
