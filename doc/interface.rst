@@ -9,9 +9,8 @@ and registers of ``pnc_top``, and at the ports of the hardened partition
 ``pnc_part``, fully enough to verify the block from them. The reference model
 (``model/pnc_model.py``) implements every arithmetic rule below bit for bit.
 
-Two revisions are in use. Revision 1 is the block of release 1.1. Revision 2
-adds a line mask that takes chosen sense lines out of the position search.
-Every rule below holds for both revisions unless it is marked as revision 2.
+This note describes revision 2 of the block. Its differences from revision 1
+are listed in the last section.
 
 We call one sample of every line plus one reference word a *set*. Sets are
 numbered n in the order in which the lanes process them.
@@ -277,12 +276,13 @@ Position and report words
 
 At every symbol end the top takes the 64 lines' dem_i and dem_q:
 
-- m(L) = |dem_i| + |dem_q| (unsigned 25 bits), for global line L. In
-  revision 2 a masked line has m(L) = 0 (Line mask, below).
+- m(L) = abs(dem_i) + abs(dem_q) (unsigned 25 bits) for global line L, or 0
+  for a masked line (Line mask, below).
 - The peak line pk is the lowest L with the largest m.
-- mL = m(pk-1), or 0 at pk = 0. mR = m(pk+1), or 0 at pk = 63.
+- mL = m(pk-1), or 0 at pk = 0. mR = m(pk+1), or 0 at pk = 63. A masked
+  neighbour is then replaced as given under Line mask.
 - den = m(pk) - min(mL, mR) and num = 128 (mR - mL).
-- frac = 0 if den = 0, else sign(num) floor(|num| / den), so -128 to 128.
+- frac = 0 if den = 0, else sign(num) floor(abs(num) / den), so -128 to 128.
 - pos = clamp(256 pk + frac, 0, 16383).
 
 The report word of the symbol is written with CTRL.RPT_EN = 1:
@@ -312,8 +312,8 @@ The report word of the symbol is written with CTRL.RPT_EN = 1:
 One word per symbol and a shortest symbol of 64 sets give at most 255 words
 in a 60 Hz frame at the full rate of 977 kS/s.
 
-Line mask (revision 2)
-----------------------
+Line mask
+---------
 
 LINE_MASK0 and LINE_MASK1 hold one bit for each global line. Line L is bit L
 of LINE_MASK0 for L < 32 and bit L - 32 of LINE_MASK1 otherwise, and a set
@@ -335,12 +335,13 @@ before.
   PRESENT is 1 only with THRESH = 0. BIT still gives the sign of dem_i of
   line 0, and HOP the hop of the symbol.
 
-Each report uses one whole mask, the copy held in clk_dsp when the symbol's
-first demodulated line reaches the position unit. That happens after the
-symbol's last set ends and before its report word is written. A mask copy
-that lands before the last set ends is therefore used by that symbol, and one
-that lands after the report word is written is used from the next symbol on.
-A copy that lands in between is listed under Where requests meet.
+Each report uses one whole mask, the copy held in clk_dsp in the cycle in
+which line 0 of the symbol's demodulated results reaches the position unit.
+That happens after the symbol's last set ends and before its report word is
+written. A mask copy that lands before the last set ends is therefore used by
+that symbol, and one that lands after the report word is written is used from
+the next symbol on. A copy that lands in between is listed under Where
+requests meet.
 
 The two words are written by separate accesses and can reach clk_dsp in
 separate copies, so a symbol may see the new value of one word with the old
@@ -394,7 +395,7 @@ no effect and return 0, without PSLVERR, and complete in the pclk domain.
    * - 0x000
      - ID
      - RO
-     - 0x504E4301, or 0x504E4302 in revision 2
+     - 0x504E4302
      - identification
    * - 0x004
      - CTRL
@@ -445,12 +446,12 @@ no effect and return 0, without PSLVERR, and complete in the pclk domain.
      - LINE_MASK0
      - RW
      - 0
-     - [31:0] mask of lines 0 to 31 (revision 2)
+     - [31:0] mask of lines 0 to 31
    * - 0x038
      - LINE_MASK1
      - RW
      - 0
-     - [31:0] mask of lines 32 to 63 (revision 2)
+     - [31:0] mask of lines 32 to 63
    * - 0x040
      - CMD
      - WO
@@ -487,14 +488,13 @@ no effect and return 0, without PSLVERR, and complete in the pclk domain.
      - 0
      - buffers that reached 256 words and dropped a report
 
-Configuration registers (0x004 to 0x030, and in revision 2 the line mask at
-0x034 and 0x038) live in the pclk domain and read back their written value.
+Configuration registers (0x004 to 0x038, the line mask included) live in the
+pclk domain and read back their written value.
 clk_dsp holds a copy of all of them, replaced as one set after every
 configuration write, after presetn releases and after rst_dsp_n releases. A
 copy reaches clk_dsp within 16 pclk cycles of the write completing, and sets
 taken by the lanes after that use it. The position unit takes the line mask
-from that copy once per symbol (Line mask). In revision 1, 0x034 and 0x038
-are unmapped.
+from that copy once per symbol (Line mask).
 
 A CMD write with CLEAR = 1 requests a tap clear: all 512 words of every tap
 RAM, or with ONE_HOP = 1 the 128 words of hop HOP. The clear waits until the
@@ -601,7 +601,7 @@ Where requests meet
    * - presetn during a configuration transfer
      - the copy takes the reset values sent after release
    * - line-mask copy landing after a symbol's last set ends and before its
-       report word is written (revision 2)
+       report word is written
      - the order is free, and the report uses the old or the new mask whole,
        never a mix of the two
 
@@ -671,8 +671,8 @@ cycles after the last set of the symbol ends.
 Differences from revision 1
 ---------------------------
 
-Revision 2 changes the register block and the position unit of the top
-alone.
+Revision 1 is the block of release 1.1. Revision 2 changes the register block
+and the position unit of the top alone.
 
 .. list-table::
    :header-rows: 1
@@ -684,16 +684,23 @@ alone.
      - 0x504E4301
      - 0x504E4302
    * - 0x034 and 0x038
-     - unmapped, complete with PSLVERR
-     - LINE_MASK0 and LINE_MASK1
+     - unmapped: a read returns 0 and a write has no effect, both with
+       PSLVERR
+     - LINE_MASK0 and LINE_MASK1, RW, reset 0, complete without PSLVERR
+   * - configuration copy to clk_dsp
+     - sent after a write of 0x004 to 0x030
+     - also sent after a write of LINE_MASK0 or LINE_MASK1, and carries the
+       mask
    * - apb_pwdata[31:25]
      - read by no register
-     - bits 31:25 of the line mask
+     - written into bits 31:25 of LINE_MASK0 and LINE_MASK1 (lines 25 to 31
+       and 57 to 63)
    * - peak search, PRESENT, MAG and POS
-     - every line
-     - masked lines read 0, masked neighbours replaced
+     - every line counts
+     - masked lines read 0, and a masked neighbour of the peak takes the
+       value of the other neighbour
 
 The ports, the partitions and their ports, the timing, the resets, the report
-format and every other register are as in revision 1. With both mask
-registers at 0, as after presetn, revision 2 gives the same reports as
-revision 1.
+format, and every other register with its reset value are as in revision 1.
+With both mask registers at 0, as after presetn, revision 2 gives the same
+reports as revision 1.

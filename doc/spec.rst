@@ -7,8 +7,9 @@ reference pickups, one on the source driver and one on the common electrode.
 For every line an adaptive filter on the two references estimates the display
 noise, the estimate and the remodulated pen signal are subtracted, and the
 residual is demodulated against the pen carrier. The top turns the 64
-demodulated lines into a pen position and a downlink bit per symbol and sends
-one report word per symbol to the host interface.
+demodulated lines into a pen position and a downlink bit per symbol, leaving
+out any line that software has masked, and sends one report word per symbol
+to the host interface.
 
 The block is built in IHP SG13G2 as four identical hardened partitions
 (``pnc_part``, instances ``u_part0`` to ``u_part3``) and a top (``pnc_top``).
@@ -44,13 +45,64 @@ capacity is 977 kS/s.
 - The demodulator of each partition mixes every residual with the carrier of
   its own set and integrates I and Q over the symbol. At a symbol end it
   sends 16 I/Q pairs to the top and updates the pen estimate.
-- The top finds the peak line, interpolates the position with a sequential
-  divider, slices the downlink bit and writes a report word into the report
-  buffers.
+- The top finds the peak line, with masked lines counting as 0, interpolates
+  the position with a sequential divider, slices the downlink bit and writes
+  a report word into the report buffers.
 
 Updates are suppressed until the reference history holds 17 consecutive
 words after any gap, and in the first set of a new hop, because in both cases
 the stored error or the history does not match the taps that it would update.
+
+Line mask
+~~~~~~~~~
+
+On some panels one sense line is open or shorted. After cancellation such a
+line shows a large, steady magnitude, wins the peak search in every symbol
+and hides the pen. The line mask holds one bit for each of the 64 lines
+(LINE_MASK0 and LINE_MASK1), and a set bit takes its line out of the position
+search. A masked line is still cancelled and demodulated in its partition,
+and its pen estimate is formed as before, so the mask lives in the top alone.
+
+- ``u_apb_regs`` holds the mask in ``line_mask[63:0]``, beside the
+  configuration struct. A write of either word marks the configuration dirty,
+  and the mask crosses to clk_dsp in the configuration snapshot and
+  handshake, as one set with the rest of the configuration.
+- ``u_pos`` loads the clk_dsp copy into ``symbol_mask`` as line 0 of a symbol
+  enters the magnitude pipeline. A masked line's magnitude is forced to 0
+  there. At the neighbour step a masked neighbour of the peak takes the value
+  of the other neighbour, so the interpolation never leans toward a masked
+  line.
+
+The mask is held four times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - loaded
+     - needed for
+   * - ``u_apb_regs.line_mask``
+     - pclk
+     - on an APB write
+     - the register itself
+   * - ``u_apb_regs.snapshot_mask``
+     - pclk
+     - with the configuration snapshot
+     - stable data across the handshake
+   * - ``u_apb_regs.copy_mask``
+     - clk_dsp
+     - at the handshake's take, with the configuration copy
+     - the configuration in clk_dsp
+   * - ``u_pos.symbol_mask``
+     - clk_dsp
+     - as line 0 of a symbol enters the magnitude pipeline
+     - one whole mask for every symbol
+
+That is 256 flops, 128 in each domain. The snapshot and the clk_dsp copy are
+what the crossing needs. Without the per-symbol copy, a mask that lands while
+a symbol's lines arrive would split that symbol between two masks. The exact
+rules are in the interface note (Vilnius-PNC interface, Line mask).
 
 Units
 -----
@@ -77,13 +129,15 @@ Units
      - interface registers of each partition
    * - pnc_top
      - pnc_pos
-     - peak search, interpolation, bit slicer, report words
+     - per-symbol line mask, peak search, interpolation, bit slicer, report
+       words
    * - pnc_top
      - pnc_rpt_buf
      - double buffer in two report RAMs, valid/ready stream
    * - pnc_top
      - pnc_apb_regs
-     - APB slave, registers, handshakes to clk_dsp, counters
+     - APB slave, configuration registers and line mask, handshakes to
+       clk_dsp, counters
    * - pnc_top
      - pnc_clk_rst
      - clock muxes for scan, reset synchronizers
@@ -178,7 +232,9 @@ Crossings are FIFOs with Gray pointers (clk_afe to clk_dsp), request and
 acknowledge handshakes (pclk and clk_dsp both ways), and two-flop
 synchronizers for disp_line, disp_frame and the resets. Every crossing and
 asynchronous input is bounded by set_max_delay -ignore_clock_latency of 8 ns
-with set_false_path -hold. The partitions' rst_n comes from the top's
+with set_false_path -hold. The line mask has no crossing of its own, because
+``snapshot_mask`` is held data of the configuration handshake and is bounded
+with the rest of the snapshot. The partitions' rst_n comes from the top's
 synchronizer and is timed as a clk_dsp path.
 
 Timing plan
@@ -379,130 +435,37 @@ scan_en. Flops are swapped for scan flops after the floorplan, and the chains
 are stitched by location after the first global placement. In shift mode
 scan_mode holds the synchronized resets inactive.
 
-Revision 2: line mask
----------------------
-
-On some panels one sense line is open or shorted. After cancellation it
-shows a large, steady magnitude, wins the peak search in every symbol and
-hides the pen. Revision 2 adds a line mask that takes such lines out of the
-position search (Vilnius-PNC interface, Line mask). It is made as a
-functional ECO on the signed-off top of release 1.1, and the partitions are
-not rebuilt.
-
-What changes
-~~~~~~~~~~~~
-
-- ``u_apb_regs`` gains LINE_MASK0 (0x034) and LINE_MASK1 (0x038), held in
-  ``line_mask[63:0]`` beside the configuration struct. They are separate
-  registers, so no released register changes its name or bit positions. A
-  write of either sets the configuration's dirty flag, and the mask crosses
-  to clk_dsp in the existing snapshot and handshake, as one set with the
-  rest of the configuration.
-- ``u_pos`` takes the clk_dsp copy into ``symbol_mask`` as line 0 of a symbol
-  enters the magnitude pipeline. A masked line's magnitude is forced to 0
-  there, and at the neighbour step a masked neighbour of the peak takes the
-  other neighbour's value.
-- ID reads 0x504E4302.
-- apb_pwdata[31:25], which no register read in release 1.1, now reach the
-  mask.
-
-The mask is held four times:
+Revisions
+---------
 
 .. list-table::
    :header-rows: 1
 
-   * - register
-     - clock
-     - loaded
-     - needed for
-   * - ``u_apb_regs.line_mask``
-     - pclk
-     - on an APB write
-     - the register itself
-   * - ``u_apb_regs.snapshot_mask``
-     - pclk
-     - with the configuration snapshot
-     - stable data across the handshake
-   * - ``u_apb_regs.copy_mask``
-     - clk_dsp
-     - at the handshake's take, with the configuration copy
-     - the configuration in clk_dsp
-   * - ``u_pos.symbol_mask``
-     - clk_dsp
-     - as line 0 of a symbol enters the magnitude pipeline
-     - one whole mask for every symbol
+   * - revision
+     - release
+     - commit
+     - ID
+     - made by
+   * - 1
+     - 1.1
+     - e6d3054
+     - 0x504E4301
+     - implementation of both levels from the RTL
+   * - 2
+     - 1.2
+     - 4df84ec
+     - 0x504E4302
+     - functional ECO on release 1.1's routed top, with release 1.1's
+       partitions
 
-That is 256 flops, 128 in each domain. No copy can be dropped. The snapshot
-and the clk_dsp copy are what the existing crossing needs, and without the
-per-symbol copy a mask that lands while a symbol's lines arrive would split
-the symbol between two masks.
+Revision 2 added the line mask. It changes the register block and the
+position unit of the top alone, so the partition's RTL is still that of
+revision 1. The mask registers stand beside the configuration struct rather
+than in it, because the ECO found its changed logic by register name and no
+register of revision 1 could change its name or bits. The RTL keeps that
+arrangement.
 
-What stays
-~~~~~~~~~~
-
-- The partitions keep release 1.1's database, views and GDS, and the revised
-  top is built on them.
-- The ports, pins, pin order and outline of ``pnc_top`` stay as they are, and
-  so does the placement of every released cell.
-- The constraints do not change. The new registers sit in the existing pclk
-  and clk_dsp domains, and the snapshot crosses by the existing handshake,
-  whose crossing rule in the ECO's sign-off configuration names
-  ``snapshot_mask`` as held data. The mask mux in ``u_pos`` is on a clk_dsp
-  path inside the north strip.
-- The released sources, bench, cases, constraints and flow are untouched, and
-  ``make`` still builds release 1.1's GDS at both levels.
-
-How it is made
-~~~~~~~~~~~~~~
-
-The RTL change is a patch in ``eco/line_mask/``, with patches for the model,
-the bench and the cases beside it. The ECO runs on the released top's routed
-database in these steps:
-
-1. The patches are applied to a copy of the sources under
-   ``build/eco/line_mask/src``, and the patched top is synthesized with the
-   released settings.
-2. A script compares the register names of the released and the patched
-   netlists and stops the build on any renamed register. Changed cones are
-   found by register name, so a renamed register would pull its whole
-   released cone into the ECO.
-3. The changed cones are copied into the routed database. Released cells that
-   no longer drive anything are removed and listed by name. New cells go into
-   free sites of the top's logic regions next to ``u_apb_regs`` and
-   ``u_pos``, and no released cell moves.
-4. The new flops get new leaf buffers of their own domain's register tree,
-   one for every eight sinks, because the released leaves are full at the
-   fanout limit of 8. Each new leaf is fed from a buffer of the same level
-   with spare fanout. It is never fed from a RAM's early branch, because a
-   flop near ``u_pos`` clocked from a report RAM's early drop would miss
-   hold into the magnitude registers at the fast corner.
-5. The new flops are stitched into the existing chains of their own domain.
-   The released pclk chain holds 362 flops and the largest clk_dsp chain
-   1,218 (Vilnius-PNC integration notes, Scan), so even 128 flops in one chain
-   leave it under 1,500, and the block keeps its 21 chains.
-6. The touched nets are routed incrementally, and the GDS is written with
-   release 1.1's partition GDS.
-
-The top's utilization is counted over its logic regions, as for the release,
-and must stay at 64% within the floorplan check's tolerance of 3 percentage
-points. The released top is at 64.1%, so the mask's flops and muxes use the
-free sites beside ``u_apb_regs`` and ``u_pos``. Where they need more room,
-the blocked strip beside ``u_apb_regs`` is opened as logic region, which
-leaves the outline and pins as they are.
-
-Sign-off
-~~~~~~~~
-
-The ECO has its own sign-off configuration,
-``signoff/pnc_top_line_mask.toml``. It includes the locked limits of
-``pnc_top`` unchanged and names the patched design and bench. Its frozen
-table starts from the released top's routed DEF and keeps the ports, pins,
-pin order, outline, placement and clock tree. The mask registers and the new
-leaf buffers (``eco_*``) are the only exceptions. Its goal is that no
-released cell moves.
-
-Every target of the block is checked again on the ECO layout. These are setup
-and hold in both modes at both corners, the scheduled RAM pins within 0.2 ns
-(Vilnius-PNC clock schedule), insertion and skew, hold buffers, static IR
-drop, flat timing, scan shift, the four-state simulation, and equivalence
-with the patched RTL.
+From release 1.3 both levels are implemented from revision 2's RTL, which is
+the block that this note describes. The interface note lists what differs
+from revision 1 at the ports and registers (Vilnius-PNC interface,
+Differences from revision 1).
