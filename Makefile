@@ -56,7 +56,8 @@ $(eval $(call stage,pnc_top,floorplan,$(FLOORPLAN),$(TOP)/synth/synth.v $(PART_V
 $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),scan,flow/scan_swap.tcl,$(BUILD)/$(level)/layout/floorplan.odb)))
 $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),grid,flow/pdn.tcl,$(BUILD)/$(level)/layout/scan.odb)))
 $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),place,flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl,$(BUILD)/$(level)/layout/grid.odb)))
-$(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),cts,flow/cts.tcl flow/clock_offsets.tcl,$(BUILD)/$(level)/layout/place.odb)))
+$(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),spares,flow/spares.tcl,$(BUILD)/$(level)/layout/place.odb)))
+$(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),cts,flow/cts.tcl flow/clock_offsets.tcl,$(BUILD)/$(level)/layout/spares.odb)))
 $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),repair,flow/repair.tcl flow/hold_cells.tcl,$(BUILD)/$(level)/layout/cts.odb)))
 $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),groute,flow/groute.tcl flow/hold_cells.tcl,$(BUILD)/$(level)/layout/repair.odb)))
 $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),route,flow/route.tcl flow/parasitics.tcl,$(BUILD)/$(level)/layout/groute.odb)))
@@ -91,6 +92,8 @@ $(TOP)/final/final.gds: $(PART)/views/pnc_part.gds
 floorplan-part: $(PART)/layout/floorplan.odb
 floorplan-top: $(TOP)/layout/floorplan.odb
 place-part: $(PART)/layout/place.odb
+spares-part: $(PART)/layout/spares.odb
+spares-top: $(TOP)/layout/spares.odb
 views-part: $(PART_VIEWS) $(PART)/views/pnc_part.gds
 place-top: $(TOP)/layout/place.odb
 place: place-part place-top

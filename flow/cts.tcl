@@ -1,4 +1,4 @@
-set from place
+set from spares
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_offsets.tcl]
 
@@ -125,7 +125,8 @@ proc remove_stage {line} {
 set register_line [list [$block findInst clk_delay_0]]
 set ram_line [list [$block findInst clk_ram_tap]]
 set stage_delay [expr {[clock_arrival [get_pins clk_delay_0/X]] - [clock_arrival [get_pins clk_delay_0/A]]}]
-set target [dict get $ram_offset slow]
+# The trim aims short of the plan by the drift measured from the tree's estimate to the routed, extracted tree
+set target [expr {[dict get $ram_offset slow] - $offset_drift}]
 for {set round 0} {$round < 4} {incr round} {
   set offset [mean_offset]
   set change [expr {round(($target - $offset) / $stage_delay)}]

@@ -31,8 +31,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}  ;# decap cells break M1.b
 
 # FLOORPLAN, PARTITION
-set part_width 813.6
-set part_height 1627.2
+set part_width 820.8
+set part_height 1641.6
 set part_core_margin {3.78 3.78 0.96 0.96}    ;# bottom top left right
 set part_bands 4                               ;# one lane and its tap RAM a band, north to south
 set part_util_target 62.0
@@ -40,7 +40,7 @@ set util_tolerance 3.0                         ;# percentage points, placed desi
 set ratio_tolerance 0.02
 
 # FLOORPLAN, TOP
-set top_column 206.4                           ;# west column, sets the strip height
+set top_column 220.8                           ;# west column, sets the strip height
 set top_strip [expr {60.0 + $top_column / 2}]
 set top_core_margin {3.78 3.78 0.96 0.96}
 set top_util_target 64.0
@@ -101,6 +101,7 @@ set ram_drop_cell sg13g2_buf_8
 set ram_drop_above 12.0                        ;# um above a RAM's clock pins, clear of its halo
 
 set ram_offset {slow 1.30 fast 0.55}            ;# RAM clocks ahead of the registers that drive them
+set offset_drift 0.137                         ;# ns the offset grew from tree estimate to extraction, slow (r17)
 set offset_tolerance 0.2
 
 # PLACEMENT
@@ -111,6 +112,9 @@ set region_fanout 40                           ;# nets above this fanout end the
 set setup_uncertainty 0.25
 set derate 0.05
 set worst_paths 10
+
+# SPARES
+set spare_share 1.5                            ;# percent of the placed standard-cell area
 
 # TIMING REPAIR
 set max_data_slew 0.8                          ;# ns, slow corner

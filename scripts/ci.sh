@@ -51,8 +51,8 @@ physical() {
   step route_check make route-check
   step equiv_part make equiv-part
   step equiv_top make equiv-top
-  step early_part signoff run signoff/pnc_part.toml --early build/pnc_part/layout/place.def --out "$out/early_part"
-  step early_top signoff run signoff/pnc_top.toml --early build/pnc_top/layout/place.def --out "$out/early_top"
+  step early_part signoff run signoff/pnc_part.toml --early build/pnc_part/layout/spares.def --out "$out/early_part"
+  step early_top signoff run signoff/pnc_top.toml --early build/pnc_top/layout/spares.def --out "$out/early_top"
 }
 
 functional >"$out/functional.txt" 2>&1 &
