@@ -146,41 +146,8 @@ foreach region $regions {
   set logic_area [expr {$logic_area + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
 }
 
-# GRID
-# Each region takes a regular grid at the pitch, one column or row per pitch of its width or height. The pitch
-# starts from the logic area shared among the groups and is stretched or shrunk until the count comes out.
-proc grid_points {pitch} {
-  set points {}
-  foreach region $::regions {
-    lassign $region x0 y0 x1 y1
-    set columns [expr {int(round(($x1 - $x0) / $pitch))}]
-    set lines [expr {int(round(($y1 - $y0) / $pitch))}]
-    for {set i 0} {$i < $columns} {incr i} {
-      for {set j 0} {$j < $lines} {incr j} {
-        lappend points [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $columns}] \
-          [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $lines}]]
-      }
-    }
-  }
-  return $points
-}
-set start [expr {sqrt($logic_area / $groups) * $dbu}]
-set pitch $start
-set best {}
-for {set step -400} {$step <= 400} {incr step} {
-  set trial [expr {$start * (1.0 + $step / 1000.0)}]
-  set points [grid_points $trial]
-  set miss [expr {abs([llength $points] - $groups)}]
-  if {$best eq "" || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && abs($step) < [lindex $best 2])} {
-    set best [list $miss $trial [expr {abs($step)}]]
-  }
-}
-set pitch [lindex $best 1]
-set points [grid_points $pitch]
-
-# PLACEMENT OF A GROUP
-# The cells stand in three abutted rows, left-aligned at the grid point snapped to the site grid, widest first
-# into the shortest row
+# GROUP FOOTPRINT
+# The cells stand in three abutted rows, widest first into the shortest row
 set order [lsort -integer -decreasing -index 1 [lmap {name master_name ties} $group_cells {
   list $name [[$db findMaster $master_name] getWidth] $master_name $ties }]]
 set lines {}
@@ -195,6 +162,137 @@ foreach entry $order {
 }
 set span_width [tcl::mathfunc::max {*}$widths]
 
+# GRID
+# The core is cut into square tiles at the pitch. A tile with at least a third of its area in logic regions takes
+# one group, at the point of those regions nearest its centre where the whole group fits. The pitch starts from
+# the logic area shared among the groups and is stretched or shrunk until the count comes out.
+set tile_share 0.33
+set half_width [expr {$span_width / 2.0 + 2 * $site_width}]
+set half_height [expr {$group_rows * $row_height / 2.0}]
+proc grid_points {pitch} {
+  set core [$::block getCoreArea]
+  set points {}
+  for {set tx [$core xMin]} {$tx < [$core xMax]} {set tx [expr {$tx + $pitch}]} {
+    for {set ty [$core yMin]} {$ty < [$core yMax]} {set ty [expr {$ty + $pitch}]} {
+      set cx [expr {$tx + $pitch / 2.0}]
+      set cy [expr {$ty + $pitch / 2.0}]
+      set free 0.0
+      set best ""
+      foreach region $::regions {
+        lassign $region rx0 ry0 rx1 ry1
+        set x0 [expr {max($rx0, $tx)}]
+        set y0 [expr {max($ry0, $ty)}]
+        set x1 [expr {min($rx1, $tx + $pitch)}]
+        set y1 [expr {min($ry1, $ty + $pitch)}]
+        if {$x0 >= $x1 || $y0 >= $y1} continue
+        set free [expr {$free + double($x1 - $x0) * ($y1 - $y0)}]
+        set low_x [expr {max($x0, $rx0 + $::half_width)}]
+        set high_x [expr {min($x1, $rx1 - $::half_width)}]
+        set low_y [expr {max($y0, $ry0 + $::half_height)}]
+        set high_y [expr {min($y1, $ry1 - $::half_height)}]
+        if {$low_x > $high_x || $low_y > $high_y} continue
+        set px [expr {min(max($cx, $low_x), $high_x)}]
+        set py [expr {min(max($cy, $low_y), $high_y)}]
+        set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $px $py]
+        }
+      }
+      if {$best ne "" && $free >= $::tile_share * $pitch * $pitch} {
+        lappend points [lrange $best 1 2]
+      }
+    }
+  }
+  return $points
+}
+proc search_pitch {target} {
+  set start [expr {sqrt($::logic_area / $target) * $::dbu}]
+  set best {}
+  for {set step -300} {$step <= 300} {incr step 2} {
+    set trial [expr {$start * (1.0 + $step / 1000.0)}]
+    set miss [expr {abs([llength [grid_points $trial]] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0] || ($miss == [lindex $best 0] && abs($step) < [lindex $best 2])} {
+      set best [list $miss $trial [expr {abs($step)}]]
+    }
+  }
+  lindex $best 1
+}
+
+# REACH
+# Distance along the wires from the free sites of the logic regions, sampled every ten um along every third row,
+# to the nearest group. A regular grid leaves a tile's corner a pitch away. Where the tiles leave the end of a
+# region farther than that and a quarter, a group goes at the nearest point of that region that holds it.
+set reach_limit 1.25
+set samples {}
+foreach y0 [dict keys $line_spans] {
+  if {(($y0 - [[$block getCoreArea] yMin]) / $row_height) % 3} continue
+  foreach span [dict get $line_spans $y0] {
+    lassign $span sx0 sx1
+    for {set sx $sx0} {$sx <= $sx1} {incr sx [expr {10 * $dbu}]} {
+      lappend samples [list $sx [expr {$y0 + $row_height / 2}]]
+    }
+  }
+}
+proc nearest_group {sample} {
+  lassign $sample sx sy
+  set nearest ""
+  foreach point $::points {
+    set distance [expr {abs($sx - [lindex $point 0]) + abs($sy - [lindex $point 1])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+proc farthest_sample {} {
+  set reach 0.0
+  set reach_at {}
+  foreach sample $::samples {
+    set distance [nearest_group $sample]
+    if {$distance > $reach} {
+      set reach $distance
+      set reach_at $sample
+    }
+  }
+  list $reach $reach_at
+}
+proc fill_ends {pitch} {
+  lassign [farthest_sample] reach reach_at
+  while {$reach > $::reach_limit * $pitch} {
+    lassign $reach_at sx sy
+    set best ""
+    foreach region $::regions {
+      lassign $region rx0 ry0 rx1 ry1
+      set low_x [expr {$rx0 + $::half_width}]
+      set high_x [expr {$rx1 - $::half_width}]
+      set low_y [expr {$ry0 + $::half_height}]
+      set high_y [expr {$ry1 - $::half_height}]
+      if {$low_x > $high_x || $low_y > $high_y} continue
+      set px [expr {min(max($sx, $low_x), $high_x)}]
+      set py [expr {min(max($sy, $low_y), $high_y)}]
+      set distance [expr {abs($px - $sx) + abs($py - $sy)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $px $py]
+      }
+    }
+    lappend ::points [lrange $best 1 2]
+    lassign [farthest_sample] reach reach_at
+  }
+  list $reach $reach_at
+}
+
+# The grid gives way to the groups at region ends, so that both together come to the count
+set grid_target $groups
+for {set round 0} {$round < 3} {incr round} {
+  set pitch [search_pitch $grid_target]
+  set points [grid_points $pitch]
+  set grid_groups [llength $points]
+  lassign [fill_ends $pitch] reach reach_at
+  if {[llength $points] <= $groups || $grid_target <= 1} break
+  set grid_target [expr {max(1, $grid_target - ([llength $points] - $groups))}]
+}
+
+# PLACEMENT OF THE GROUPS
 set core [$block getCoreArea]
 set placed 0
 foreach point $points {
@@ -249,30 +347,6 @@ detailed_placement
 check_placement -verbose
 
 # REPORTS
-# Greatest distance, along the wires, from any free site of a logic region to the nearest group, sampled every
-# ten um along every third row
-set reach 0.0
-set reach_at {}
-foreach y0 [dict keys $line_spans] {
-  if {(($y0 - [$core yMin]) / $row_height) % 3} continue
-  foreach span [dict get $line_spans $y0] {
-    lassign $span sx0 sx1
-    for {set sx $sx0} {$sx <= $sx1} {incr sx [expr {10 * $dbu}]} {
-      set nearest ""
-      foreach point $points {
-        set distance [expr {abs($sx - [lindex $point 0]) + abs($y0 - [lindex $point 1])}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-        }
-      }
-      if {$nearest > $reach} {
-        set reach $nearest
-        set reach_at [list $sx $y0]
-      }
-    }
-  }
-}
-
 set spare_area 0.0
 set spare_cells 0
 foreach inst [$block getInsts] {
@@ -285,7 +359,8 @@ set file [open $out/reports/spares.rpt w]
 puts $file [format "level                %s" $level]
 puts $file [format "cell area before     %.0f um2" $cell_area]
 puts $file [format "group                %d cells, %.1f um2" [expr {[llength $group_cells] / 3}] $group_area]
-puts $file [format "groups               %d (%d asked for %.1f%%)" $placed $groups $spare_share]
+puts $file [format "groups               %d (%d on the grid, %d at region ends; %d asked for %.1f%%)" \
+  $placed $grid_groups [expr {$placed - $grid_groups}] $groups $spare_share]
 puts $file [format "cells                %d" $spare_cells]
 puts $file [format "area                 %.0f um2" $spare_area]
 puts $file [format "share                %.2f%% of %.0f um2 with the spares" \
