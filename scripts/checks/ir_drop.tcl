@@ -61,6 +61,12 @@ if {![regexp {\nTotal\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> power]} {
   error "no total power"
 }
 puts $out [format "power\t%.2f" [expr {$power * 1000.0}]]
+foreach group {Sequential Combinational Clock Macro} {
+  if {![regexp "\n$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> value]} {
+    error "no $group power"
+  }
+  puts $out [format "group\t%s\t%.3f" [string tolower $group] [expr {$value * 1000.0}]]
+}
 
 # FEED POINTS
 # One point on every TopMetal1 strap at each assumed TopMetal2 crossing, half a pitch in from the core edge

@@ -6,6 +6,7 @@ import sys
 SUPPLY = 1.2
 LIMITS = {"pnc_part": 2.0, "pnc_top": 1.0}
 BLOCK_LIMIT = 3.0
+GROUPS = ("macro", "sequential", "clock", "combinational")
 
 
 def worst_drop(path, rail):
@@ -45,7 +46,10 @@ def read_session(level, table, expected):
     source = rows["source"][0]
     power = float(rows["power"][0])
     feeds = {row[1]: int(row[2]) for row in fields if row[0] == "feeds"}
-    return name, f"{name}: {source}; {note}", power, feeds
+    groups = {row[1]: float(row[2]) for row in fields if row[0] == "group"}
+    if sorted(groups) != sorted(GROUPS):
+        raise ValueError(f"{name} gave power for {sorted(groups)}, not for every group of {GROUPS}")
+    return name, f"{name}: {source}; {note}", power, feeds, groups
 
 
 def main():
@@ -61,11 +65,17 @@ def main():
     failures = []
     shares = {}
     powers = {}
+    group_rows = [f"{'session':16} " + " ".join(f"{group:>13}" for group in GROUPS) + f" {'total':>9}"]
+    group_sums = dict.fromkeys(GROUPS, 0.0)
     for entry in args.sessions:
         level, table = entry.split(":", 1)
         try:
-            name, note, power, feeds = read_session(level, table, args.activity)
+            name, note, power, feeds, groups = read_session(level, table, args.activity)
             notes.append(note)
+            group_rows.append(f"{name:16} " + " ".join(f"{groups[group]:13.2f}" for group in GROUPS)
+                              + f" {power:9.2f}")
+            for group in GROUPS:
+                group_sums[group] += groups[group]
             for rail in ("VDD", "VSS"):
                 drop = worst_drop(f"{table}.{rail}.volts", rail)
                 share = 100.0 * drop / SUPPLY
@@ -96,8 +106,11 @@ def main():
         notes.append(f"block power {powers['pnc_top'][0] + sum(parts):.1f} mW, the top's own cells and "
                      f"{len(parts)} partition sessions")
 
+    group_rows.append(f"{'block':16} " + " ".join(f"{group_sums[group]:13.2f}" for group in GROUPS)
+                      + f" {sum(group_sums.values()):9.2f}")
     out = [f"Fed at the crossings of TopMetal2 straps assumed {args.pitch} um apart with every TopMetal1 strap. "
            "Power is at the typical corner."] + notes + [""] + rows + [""]
+    out += ["Power by group, mW (clock: the clock tree's own cells and nets)"] + group_rows + [""]
     out.append("CHECK PASS" if not failures else f"CHECK FAIL: {failures[0]}"
                + (f" (and {len(failures) - 1} more)" if len(failures) > 1 else ""))
     with open(args.report, "w") as report:
