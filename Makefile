@@ -162,22 +162,38 @@ $(BUILD)/%/pictures/route.png: $(BUILD)/%/layout/eco.odb flow/picture.tcl
 pictures: $(PICTURES)
 
 # FLOORPLAN CHECK
-check-floorplan: $(PART)/layout/place.odb $(TOP)/layout/place.odb
+check-floorplan: $(PART)/layout/spares.odb $(TOP)/layout/spares.odb
 	@status=0; \
 	for level in pnc_part pnc_top; do \
-	  LEVEL=$$level DEF=$(BUILD)/$$level/layout/place.def $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl \
+	  LEVEL=$$level DEF=$(BUILD)/$$level/layout/spares.def $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl \
 	    > $(BUILD)/$$level/reports/check_floorplan.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|SKIP|CHECK)' $(BUILD)/$$level/reports/check_floorplan.log; \
 	done; \
 	exit $$status
 
-# The check must fail on a partition whose first tap RAM has been turned back to R0
-check-floorplan-broken: $(PART)/layout/place.odb
+# Doctored copy: level, name, the lines that must fail
+FLOORPLAN_BROKEN = $(CHECKS)/broken/floorplan
+define floorplan_broken
+	! LEVEL=$(1) DEF=$(FLOORPLAN_BROKEN)/$(2).def REPORT=$(FLOORPLAN_BROKEN)/$(2).rpt $(OPENROAD) -exit -no_splash \
+	  flow/check_floorplan.tcl > $(FLOORPLAN_BROKEN)/$(2).log 2>&1
+	grep -E '^FAIL +($(3)) ' $(FLOORPLAN_BROKEN)/$(2).log
+endef
+break_spares = LEVEL=$(1) DEF=$(BUILD)/$(1)/layout/spares.def BREAK=$(2) OUT=$(FLOORPLAN_BROKEN)/$(2).def \
+	$(OPENROAD) -exit -no_splash scripts/checks/break_spares.tcl > $(FLOORPLAN_BROKEN)/break_$(2).log 2>&1
+
+# The check must fail on a partition whose first tap RAM has been turned back to R0, on one whose spare group 0
+# stands in a tap RAM's halo or has its flop on a scan chain, and on a top whose spare group 0 stands in a channel
+check-floorplan-broken: $(PART)/layout/spares.odb $(TOP)/layout/spares.odb
+	@mkdir -p $(FLOORPLAN_BROKEN)
 	sed -E '0,/(RM_IHPSG13_2P_512x32_c2_bm_bist \+ FIXED \( [0-9]+ [0-9]+ \)) FS/s//\1 N/' \
-	  $(PART)/layout/place.def > $(PART)/layout/broken.def
-	! LEVEL=pnc_part DEF=$(PART)/layout/broken.def $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl \
-	  > $(PART)/reports/check_broken.log 2>&1
-	grep -E '^FAIL' $(PART)/reports/check_broken.log
+	  $(PART)/layout/spares.def > $(FLOORPLAN_BROKEN)/ram.def
+	$(call floorplan_broken,pnc_part,ram,ram-place)
+	$(call break_spares,pnc_part,halo)
+	$(call floorplan_broken,pnc_part,halo,spare-keep-outs|spare-regions)
+	$(call break_spares,pnc_part,chain)
+	$(call floorplan_broken,pnc_part,chain,chain|spare-chains)
+	$(call break_spares,pnc_top,channel)
+	$(call floorplan_broken,pnc_top,channel,spare-keep-outs|spare-regions)
 
 clean-layout:
 	rm -rf $(PART) $(TOP)

@@ -73,11 +73,12 @@ set cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } elseif {[[$inst getMaster] getType] eq "CORE"} {
+  } elseif {[string match CORE* [[$inst getMaster] getType]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
     lappend cells $inst
   }
 }
 set keepouts {}
+set keepout_names {}
 foreach inst $macros {
   set box [$inst getBBox]
   set halo [$inst getHalo]
@@ -88,6 +89,7 @@ foreach inst $macros {
   lassign $grow left bottom right top
   lappend keepouts [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
     [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
+  lappend keepout_names "[$inst getName] or its halo"
   set least [expr {[$inst getMaster] eq [[ord::get_db] findMaster pnc_part] ? $part_halo : \
     min([lindex $ram_halo 0], [lindex $ram_halo 1])}]
   set halo_ok [expr {[um [tcl::mathfunc::min {*}$grow]] >= $least - 1e-6}]
@@ -97,16 +99,25 @@ foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend keepout_names "blockage [lmap edge [lindex $keepouts end] { um $edge }]"
 }
-set intruders {}
-foreach inst $cells {
+
+# Name of the first macro, halo or blockage under a cell, or nothing
+proc keepout_under {inst} {
   set box [$inst getBBox]
-  foreach keepout $keepouts {
+  foreach keepout $::keepouts name $::keepout_names {
     lassign $keepout x0 y0 x1 y1
     if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      lappend intruders [$inst getName]
-      break
+      return $name
     }
+  }
+  return ""
+}
+
+set intruders {}
+foreach inst $cells {
+  if {[keepout_under $inst] ne ""} {
+    lappend intruders [$inst getName]
   }
 }
 verdict [expr {[llength $intruders] == 0}] keep-outs \
@@ -131,7 +142,9 @@ set height [um [$die dy]]
 if {$level eq "pnc_part"} {
   verdict [near [expr {$height / $width}] 2.0 [expr {2.0 * $ratio_tolerance}]] outline \
     [format "%.2f x %.2f um, 1:%.3f" $width $height [expr {$height / $width}]]
-  verdict [near [expr {fmod($width + $channel, $strap_pitch)}] 0.0 0.001] strap-pitch \
+  # A whole number of pitches can leave a remainder just under one pitch in floating point
+  set rest [expr {fmod($width + $channel, $strap_pitch)}]
+  verdict [near [expr {min($rest, $strap_pitch - $rest)}] 0.0 0.001] strap-pitch \
     [format "pitch %.3f um into %.2f um" $strap_pitch [expr {$width + $channel}]]
 } else {
   verdict [near [expr {$width / $height}] 2.0 [expr {2.0 * $ratio_tolerance}]] outline \
@@ -319,6 +332,7 @@ proc scan_loads {net} {
   set queue [list $net 0]
   while {[llength $queue]} {
     set queue [lassign $queue net inverted]
+    if {$net eq "NULL"} continue
     foreach bterm [$net getBTerms] {
       if {[string match "scan_out*" [$bterm getName]]} {
         lappend found $bterm
@@ -326,8 +340,12 @@ proc scan_loads {net} {
       }
     }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      if {[string match spare_* [$inst getName]]} {
+        lappend ::chain_spares [$inst getName]
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
       set master [[$inst getMaster] getName]
       if {$master in $::scan_masters && [[$iterm getMTerm] getName] eq "SCD"} {
         lappend found $inst
@@ -368,8 +386,10 @@ proc clock_root {inst} {
 set chains 0
 set stitched 0
 set inverted 0
+set spares_on_chains {}
 foreach bterm [$block getBTerms] {
   if {![string match "scan_in*" [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set chain_spares {}
   set flops {}
   set inversions 0
   set loads [scan_loads [$bterm getNet]]
@@ -386,8 +406,11 @@ foreach bterm [$block getBTerms] {
   set roots [lsort -unique [lmap flop $flops { clock_root $flop }]]
   set end [expr {[llength $loads] == 1 && [string match "scan_out*" [[lindex $loads 0] getName]]}]
   set last [[lindex $flops end] getName]
-  set ok [expr {$end && [llength $flops] <= $chain_limit && [llength $roots] == 1 && ![regexp {\.meta(\$|\[|$)} $last]}]
-  verdict $ok chain "[$bterm getName]: [llength $flops] flops, $inversions inverting links, clock [join $roots {, }], ends [expr {$end ? [[lindex $loads 0] getName] : {open}}]"
+  set chain_spares [lsort -unique $chain_spares]
+  lappend spares_on_chains {*}$chain_spares
+  set ok [expr {$end && [llength $flops] <= $chain_limit && [llength $roots] == 1 && ![regexp {\.meta(\$|\[|$)} $last]
+    && [llength $chain_spares] == 0}]
+  verdict $ok chain "[$bterm getName]: [llength $flops] flops, $inversions inverting links, clock [join $roots {, }], ends [expr {$end ? [[lindex $loads 0] getName] : {open}}][expr {[llength $chain_spares] ? ", spares [lrange $chain_spares 0 2]" : {}}]"
 }
 set expected [expr {$level eq "pnc_part" ? $part_chains : [tcl::mathop::+ {*}[lmap {clock count} $top_chains { set count }]]}]
 set scan_flops [llength [lmap inst $cells { expr {[[$inst getMaster] getName] in $scan_masters ? 1 : [continue]} }]]
@@ -397,8 +420,76 @@ if {$chains} {
   puts [format "%-4s %-22s %s" SKIP chains "none stitched, $scan_flops scan flops"]
 }
 
-file mkdir build/$level/reports
-set file [open build/$level/reports/check_[file rootname [file tail $def]].rpt w]
+# SPARE CELLS
+# Spares stay in the cell area above. Here they are counted apart, and each must stand in a logic region: the
+# spine or a lane band of the partition, the west column or the north strip of the top.
+set spares [lmap inst $cells { expr {[string match spare_* [$inst getName]] ? $inst : [continue]} }]
+set spare_area 0.0
+set groups {}
+foreach inst $spares {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    dict set groups $group 1
+  }
+}
+verdict [expr {[llength $spares] > 0}] spares [format "%d groups, %d cells, %.0f um2, %.2f%% of the cell area" \
+  [dict size $groups] [llength $spares] $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]]
+
+set blocked {}
+foreach inst $spares {
+  set under [keepout_under $inst]
+  if {$under ne ""} {
+    lappend blocked "[$inst getName] in $under"
+  }
+}
+verdict [expr {[llength $blocked] == 0}] spare-keep-outs \
+  "[llength $blocked] spares in macros, halos, channels or blockages [join [lrange $blocked 0 2] {, }]"
+
+if {$level eq "pnc_part"} {
+  set spine_east [tcl::mathfunc::min {*}[lmap ram $rams { lindex [lindex $keepouts [lsearch -exact $macros $ram]] 0 }]]
+  set region_names {spine "lane bands"}
+} else {
+  set part_keepouts [lmap part $parts { lindex $keepouts [lsearch -exact $macros $part] }]
+  set column_east [tcl::mathfunc::min {*}[lmap keepout $part_keepouts { lindex $keepout 0 }]]
+  set strip_foot [tcl::mathfunc::max {*}[lmap keepout $part_keepouts { lindex $keepout 3 }]]
+  set region_names {"west column" "north strip"}
+}
+set counts {0 0}
+set outside {}
+foreach inst $spares {
+  set box [$inst getBBox]
+  set in_core [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] \
+    && [$box yMax] <= [$core yMax]}]
+  if {$level eq "pnc_part"} {
+    set region [expr {[keepout_under $inst] ne "" ? -1 : [$box xMax] <= $spine_east ? 0 : 1}]
+  } else {
+    set region [expr {[$box xMax] <= $column_east ? 0 : [$box yMin] >= $strip_foot ? 1 : -1}]
+  }
+  if {!$in_core || $region < 0} {
+    lappend outside [$inst getName]
+  } else {
+    lset counts $region [expr {[lindex $counts $region] + 1}]
+  }
+}
+verdict [expr {[llength $outside] == 0}] spare-regions [format "%d in the %s, %d in the %s, %d outside %s" \
+  [lindex $counts 0] [lindex $region_names 0] [lindex $counts 1] [lindex $region_names 1] [llength $outside] \
+  [lrange $outside 0 2]]
+
+set spares_on_chains [lsort -unique $spares_on_chains]
+if {$chains} {
+  verdict [expr {[llength $spares_on_chains] == 0}] spare-chains \
+    "[llength $spares_on_chains] spares on scan chains [lrange $spares_on_chains 0 2]"
+} else {
+  puts [format "%-4s %-22s %s" SKIP spare-chains "no chain stitched"]
+}
+
+set report_file build/$level/reports/check_[file rootname [file tail $def]].rpt
+if {[info exists ::env(REPORT)]} {
+  set report_file $::env(REPORT)
+}
+file mkdir [file dirname $report_file]
+set file [open $report_file w]
 puts $file [join $report \n]
 close $file
 if {$failures} {

@@ -193,3 +193,30 @@ check-ir-broken: $(IR_ACTIVITY)
 	! python3 scripts/checks/ir_report.py --report $(CHECKS)/ir_drop_broken_scope.rpt --pitch $(TM2_PITCH) \
 	  --activity workload $(call ir_tables,$(CHECKS)/broken/ir_scope,$(ir_broken_scope)) > /dev/null
 	grep -E '^CHECK FAIL.*set no net' $(CHECKS)/ir_drop_broken_scope.rpt
+
+# SPARE CENSUS
+# Spare groups and cells of each level's netlist, judged apart from the chains. The rule always leaves a report
+# whose last line is the verdict, and check-scan takes it into its own.
+SPARE_NETLISTS ?= pnc_part:$(SCAN_PART) pnc_top:$(SCAN_TOP)
+
+.PHONY: check-spares check-spares-broken
+check-scan: $(SCAN_DIR)/spares.rpt
+
+$(SCAN_DIR)/spares.rpt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	python3 scripts/checks/spares.py --report $@ $(SPARE_NETLISTS) > /dev/null || [ -s $@ ] || echo "spare census FAIL: no report" > $@
+
+check-spares: $(SCAN_DIR)/spares.rpt
+	@cat $<
+	@grep -qx "spare census pass" $<
+
+# The census must fail on a partition netlist whose spare flop 0 takes its D from the first scan chain link
+check-spares-broken:
+	@mkdir -p $(SCAN_DIR)
+	awk 'NR == FNR { if (link == "" && match($$0, /\.SCD\([^)]*\)/)) link = substr($$0, RSTART + 5, RLENGTH - 6); next } \
+	  / spare_0_flop / { flop = 1 } \
+	  flop && (at = index($$0, ".D(")) { rest = substr($$0, at + 3); $$0 = substr($$0, 1, at + 2) link substr(rest, index(rest, ")")); flop = 0 } \
+	  { print }' $(SCAN_PART) $(SCAN_PART) > $(SCAN_DIR)/spares_broken.v
+	! python3 scripts/checks/spares.py --report $(SCAN_DIR)/spares_broken.rpt pnc_part:$(SCAN_DIR)/spares_broken.v > /dev/null
+	grep -E '^FAIL pnc_part: [0-9]+ spares on scan nets' $(SCAN_DIR)/spares_broken.rpt
