@@ -42,7 +42,7 @@ check-xprop-broken:
 # SCAN SHIFT
 # A random pattern is shifted through every chain in shift mode, and each output must show it after exactly its
 # chain's length: the partition netlist alone, then the top netlist with its four partitions. The netlists run
-# with the kit's cell models and no delays.
+# with the kit's cell models and no delays. The spare census of both netlists joins the report and its verdict.
 SCAN_PART ?= $(BUILD)/pnc_part/final/final.v
 SCAN_TOP ?= $(BUILD)/pnc_top/final/final.v
 SCAN_DIR ?= $(CHECKS)/scan
@@ -74,9 +74,10 @@ endef
 check-scan:
 	$(call scan_run,part,$(SCAN_PART),pnc_part_scan_tb,$(SCAN_LENGTHS_PART))
 	$(call scan_run,block,$(SCAN_PART) $(SCAN_TOP),pnc_top_scan_tb,$(SCAN_LENGTHS_BLOCK))
-	@cat $(SCAN_DIR)/part.rpt $(SCAN_DIR)/block.rpt > $(CHECKS)/scan_shift.rpt
-	@if grep -q "_tb FAIL" $(CHECKS)/scan_shift.rpt || [ $$(grep -c "_tb pass" $(CHECKS)/scan_shift.rpt) -ne 2 ]; then \
-	  echo "CHECK FAIL: $$(grep -m1 -E 'BENCH FAIL|_tb FAIL' $(CHECKS)/scan_shift.rpt)" >> $(CHECKS)/scan_shift.rpt; \
+	@cat $(SCAN_DIR)/part.rpt $(SCAN_DIR)/block.rpt $(SCAN_DIR)/spares.rpt > $(CHECKS)/scan_shift.rpt
+	@if grep -q "_tb FAIL" $(CHECKS)/scan_shift.rpt || [ $$(grep -c "_tb pass" $(CHECKS)/scan_shift.rpt) -ne 2 ] \
+	  || ! grep -qx "spare census pass" $(CHECKS)/scan_shift.rpt; then \
+	  echo "CHECK FAIL: $$(grep -m1 -E 'BENCH FAIL|_tb FAIL|^FAIL|spare census FAIL' $(CHECKS)/scan_shift.rpt)" >> $(CHECKS)/scan_shift.rpt; \
 	else \
 	  echo "CHECK PASS" >> $(CHECKS)/scan_shift.rpt; \
 	fi
