@@ -138,6 +138,54 @@ tolerance edge (-1.50 ns at the slow corner). Below the RAM tap the register
 branch of the partition is built to carry at least 1.3 ns at the slow
 corner, inside the 2.7 ns limit of a partition tree.
 
+Trim and drift
+~~~~~~~~~~~~~~
+
+The trim counts stages on the tree's estimate, after the tree is built and
+before routing, with the flow's placement parasitics. The routed, extracted
+offset comes out later than that estimate. On release 1.1 (run r17) the
+partition's register branch was trimmed to 1.28 to 1.36 ns and routed to
+1.44 to 1.48 ns, and the top's report RAMs went from 1.27 to 1.41 ns: a mean
+drift of +0.137 ns at both levels. One sg13g2_buf_4 stage is worth about
+0.125 ns, so a trim aimed at 1.30 ns could route to 1.50 ns, outside the
+tolerance.
+
+The drift has two parts. In the partition the RAM branch (a tap, one
+sg13g2_buf_16 and a drop per RAM, on long spine wires) reaches the RAM pins
+0.07 to 0.12 ns earlier once extracted, and the register tree, many short
+leaf nets, reaches its registers 0.04 to 0.08 ns later. At the top the report
+RAMs' branch stays where the estimate put it and the register tree arrives
+0.12 ns later. Both parts come from the placement parasitics, which give every
+clock wire the same resistance and capacitance per micron whatever layer the
+router then takes.
+
+The trim therefore aims short of the plan by the drift that release 1.1
+measured, at 1.30 - 0.137 = 1.163 ns (``offset_drift`` in the flow settings).
+The plan, the tolerance and the check stay at 1.30 ns and 0.2 ns. Release 1.3
+gives, stage by stage at the slow corner (run r22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAMs
+     - trimmed estimate
+     - routed, extracted
+     - drift
+     - routed, fast corner
+   * - tap RAMs, lanes 0 to 3
+     - 1.148, 1.197, 1.205, 1.160 ns
+     - 1.347, 1.344, 1.347, 1.321 ns
+     - +0.14 to +0.20 ns
+     - 0.532 to 0.538 ns
+   * - report RAMs
+     - 1.151 ns
+     - 1.269, 1.272 ns
+     - +0.12 ns
+     - 0.494, 0.495 ns
+
+Every tap and report RAM lands within 0.05 ns of 1.30 ns at the slow corner,
+inside the aim of 0.1 ns, and within 0.06 ns of 0.55 ns at the fast corner.
+
 The check
 ---------
 
@@ -191,7 +239,7 @@ the RAM branch itself takes.
    * - pin to the RAM clock pins
      - 0.71 to 0.73 ns
    * - planned offset
-     - 1.30 ns (measured 1.44 to 1.48 ns)
+     - 1.30 ns (measured 1.32 to 1.35 ns, run r22)
    * - register line and tree, pin to registers
      - 2.08 to 2.32 ns, with three line stages
    * - limit from the pin
@@ -206,5 +254,5 @@ registers came to 2.74 ns.
 
 At the top the report RAMs keep a branch built by the tree builder, since the
 top's register tree is deeper than the offset needs. The stages go ahead of
-that branch instead, and the report RAMs stand at -1.41 ns slow and -0.55 ns
-fast against their drivers.
+that branch instead, and the report RAMs stand at -1.27 ns slow and -0.49 ns
+fast against their drivers (run r22).

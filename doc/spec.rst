@@ -278,12 +278,12 @@ it on the routed database at both corners.
      - 0.6 ns in a partition, 0.8 ns across the block
    * - partition inputs and outputs
      - registered at the pin; 60% of the period as input and output delay;
-       dem_ outputs also hold 0.5 ns past the mean clock arrival
-   * - ref_ broadcast
+       ``dem_`` outputs also hold 0.5 ns past the mean clock arrival
+   * - ``ref_`` broadcast
      - one source to 16 lanes up to 3 mm away; ref_x, ref_gx, ref_tap,
        ref_hop and ref_update_en held 4 cycles and taken in the last, with a
        multicycle of 4 for setup and 3 for hold
-   * - ref_start, ref_symbol_end, samples, car_, cfg_, dem_
+   * - ref_start, ref_symbol_end, samples, ``car_``, ``cfg_``, ``dem_``
      - single-cycle, about 4 ns of slack after derate and skew
    * - AFE buses
      - input delay 2 ns to 14 ns on clk_afe at the port; clk_afe insertion
@@ -296,10 +296,10 @@ it on the routed database at both corners.
    * - hold buffers
      - under 2% of standard-cell area
 
-The top's capture registers for dem_ are balanced to the partition's flops at
+The top's capture registers for ``dem_`` are balanced to the partition's flops at
 the slow corner. At the fast corner the top's deeper tree clocks them up to
 0.35 ns later, which left 230 hold misses at the top and 2.3% of its cell area
-in delay cells (run r04). The dem_ outputs therefore hold 0.5 ns past the
+in delay cells (run r04). The ``dem_`` outputs therefore hold 0.5 ns past the
 mean arrival, so that the delay stands beside the partition's output
 registers. The partition's hold cells then come to 0.9% of its cell area and
 the top's to 0.1% (run r06).
@@ -374,38 +374,129 @@ for a rotated RAM. We therefore keep c at 200 um, so that the strip holds the
 RAMs upright with their halos, and confine the top's logic to placement
 regions sized for 64%. The rest of the strip and column is blocked for
 placement and carries routes and the clock trunk. Top utilization is counted
-over those regions. The outlines are derived again from the frozen cell area
-at RTL freeze.
+over those regions. The outlines are derived again from the cell area as
+placed whenever the logic changes.
 
-Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
+Outline of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 8940aad. The outlines below follow from the
-standard-cell area of that RTL as placed (scan flops, placement repair and
-port buffers included, no clock tree or hold cells), from the floorplan check
-of run r06: 414,155 um2 in the partition and 495,954 um2 in the top. Core
-margins are 3.78 um at the south and north edges and 0.96 um at the east and
-west edges.
+Release 1.1 took its outline from the standard-cell area of the frozen RTL
+(commit 8940aad) as placed: a partition of 813.6 x 1,627.2 um, a 206.4 um
+column and a 3,580.8 x 1,790.4 um block. Release 1.3 adds the line mask to the
+top and spare cells to both levels, so the outlines are derived again from the
+same targets. The cell areas are those of revision 2 as placed on release
+1.1's outline (scan flops, placement repair and port buffers included, no
+clock tree or hold cells), from the floorplan check: 423,272 um2 in the
+partition, whose RTL is unchanged, and 525,026 um2 in the top, 29,000 um2 more
+than at freeze. The spares add 1.5% of each (Spare cells, below). Core margins
+are 3.78 um at the south and north edges and 0.96 um at the east and west
+edges.
 
-- Partition: the core less the four tap RAMs and their halos
-  (647,890 um2) must hold the cells at 62%, so
-  (W - 1.92)(2W - 7.56) - 647,890 = 414,155 / 0.62 gives W = 814.0 um. The
-  width is rounded to 813.6 um, a multiple of 2.4 um, so that it stays on the
-  0.48 um site grid and the strap pitch, (W + 40) / 20, stays on the 0.01 um
-  grid. The partition is 813.6 x 1,627.2 um (1.324 mm2) at 62.1%.
-- Top: with the partitions fixed, the column width c sets the block. The top's
-  free area is the core less the partition band (partitions, halos and
-  channels) and the report RAMs with their halos (120,294 um2). It must hold
-  the top's cells at 64% (774,928 um2), which gives c = 206.7 um, rounded to
-  206.4 um, and a strip of 60 + c / 2 = 163.2 um, still above the 119 um
-  report RAMs.
-- Block: c + 4 x 813.6 + 3 x 40 = 3,580.8 um wide and 1,627.2 + 163.2 =
-  1,790.4 um high, 2:1, 6.411 mm2, under the 7 mm2 ceiling. The top is then at
-  64.1%.
+- Partition: with 28 spare groups the cells take 429,673 um2. The core less
+  the four tap RAMs and their halos, (W - 1.92)(2W - 7.56) - 646,434 um2 as the
+  floorplan check counts it, must hold them at 62% (693,021 um2), which gives
+  W = 821.2 um. The width is rounded to 820.8 um, a multiple of 2.4 um, so that
+  it stays on the 0.48 um site grid and the strap pitch, (W + 40) / 20 =
+  43.04 um, stays on the 0.01 um grid. The partition is 820.8 x 1,641.6 um
+  (1.347 mm2, 1.8% more than release 1.1) at 62.1%.
+- Top: with 34 spare groups the cells take 532,798 um2, which need 832,497
+  um2 at 64%. The top's free area is the core less the partition band
+  (partitions, halos and channels) and the report RAMs with their halos
+  (122,131 um2 as counted by the floorplan check). With the new partitions this
+  gives c = 221.1 um, rounded to 220.8 um, and a strip of 60 + c / 2 =
+  170.4 um.
+- Block: c + 4 x 820.8 + 3 x 40 = 3,624.0 um wide and 1,641.6 + 170.4 =
+  1,812.0 um high, 2:1, 6.567 mm2 (2.4% more than release 1.1), under the 7
+  mm2 ceiling.
 
-The layout uses this outline, and the first one is retired. The top's north
-pins may use the first channel as well as the column, since the column alone
-left two of them without a slot.
+Pins keep their edges and order, and their positions move with the outline.
+The top's north pins may use the first channel as well as the column, since
+the column alone left two of them without a slot. The locked die-area goals
+still hold release 1.1's outline (1,324,000 and 6,412,000 um2), so both stand
+on the pending list until the limits follow.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix found after tape-out should be possible in metal alone, and a
+metal-only change can add no cell. Every level therefore carries spare groups
+placed after global placement and before the clock tree. A group holds what a
+fix of up to about ten gates and one flop needs, with its clock leaf, hold
+delay and antenna repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - reason
+   * - 2 inverters, 2 NAND2, 2 NOR2, XOR2, MUX2, AOI21, OAI21
+     - sg13g2_inv_1, nand2_1, nor2_1, xor2_1, mux2_1, a21oi_1, o21ai_1
+     - logic of a small fix
+   * - 2 buffers
+     - sg13g2_buf_4
+     - one to serve as a new clock leaf, since the released leaves are full at
+       the fanout limit of 8, one for a data or reset branch
+   * - 1 hold delay
+     - sg13g2_dlygate4sd3_1
+     - a hold miss on a new path
+   * - 2 antenna diodes
+     - sg13g2_antennanp
+     - nets of 100 um or more to a register beyond the group
+   * - 1 reset flop
+     - sg13g2_dfrbp_1
+     - the flop of a fix; not a scan flop, and on no chain
+   * - 2 tie-low, 2 tie-high
+     - sg13g2_tielo, sg13g2_tiehi
+     - the group's 29 inputs, at most eight on one tie cell
+
+A group is 20 cells and 228.6 um2 at the Liberty areas, in three abutted rows
+21 um wide. It carries two tie cells of each kind rather than one, because one
+tie cell may drive only eight inputs under the library's fanout limit. Every
+spare input is tied, outputs are left open, and the flop's clock pin is tied
+low, so that no clock, scan or reset net reaches it. Every spare cell is named
+``spare_<group>_<cell>``. The logic gates are dont_touch. The flop is not,
+because a dont_touch flop stops the tree builder.
+
+The count of each level is its placed cell area times 1.5%, divided by the
+group's area: 28 groups in a partition (from 423,788 um2 on the new outline)
+and 34 in the top (from 524,864 um2). The pitch follows from the logic
+region's area shared among the groups. The core is cut into square tiles at
+the pitch, and each tile with a third of its area in logic regions takes a
+group at the point nearest its centre where the group fits. The logic
+regions are found from the rows, the macro and partition halos and the hard
+blockages, so no group stands in a channel, halo, keep-out or blocked strip.
+Where the tiles leave the end of a region more than 1.25 pitches from any
+group, a group is added there, and the grid's pitch grows so that the count
+holds where the regions allow. The top's strip east of the report RAMs, a row band 22 um high,
+needs this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - grid pitch
+     - greatest distance from a logic row
+     - share of cell area
+   * - pnc_part
+     - 28 (24 on the grid, 4 at region ends)
+     - 186 um
+     - 230 um
+     - 1.49%
+   * - pnc_top
+     - 38 (28 on the grid, 10 at region ends)
+     - 170 um
+     - 208 um
+     - 1.63%
+
+The distance is measured along the wires, from every free row of a logic
+region to the nearest group, so a register anywhere has a group within about
+230 um, and a net longer than 100 um takes one of the group's diodes. The
+top's column and strip are narrow against the pitch, so the groups at region
+ends come to four more than 1.5% asks. Spares count as standard-cell
+area in utilization, IR drop and power. They are not hold buffers, they are on
+no scan chain, and the floorplan check and the scan check report them apart.
 
 Power grid
 ----------
@@ -414,8 +505,9 @@ The grid uses Metal5 and TopMetal1 and leaves TopMetal2 to the chip. Metal5
 straps cross the RAMs' Metal4 supply pins in a macro grid. The partitions'
 TopMetal1 straps are their supply pins, and the top's TopMetal1 straps lie on
 the same pitch and positions, so each strap runs the full height of the block.
-The partition pitch (width plus channel, 853.6 um) must be a whole number of
-strap pitches, and must stay so when the outline changes at freeze. The 3%
+The partition pitch (width plus channel, 860.8 um) must be a whole number of
+strap pitches, and stays so whenever the outline is derived again (20 pitches
+of 43.04 um). The 3%
 static IR limit is split into 2% inside a partition and 1% in the top, since
 the drops of the two levels add. The drop along TopMetal1 between the chip's
 TopMetal2 crossings falls to the chip, and the integration notes state the
