@@ -8,6 +8,11 @@ interface) and its clocking, timing plan and floorplan in the specification
 (Vilnius-PNC specification). These notes cover what chip integration needs
 beyond them.
 
+These notes describe the signed-off releases, 1.1 and 1.2. Their views are
+built from their own commits (e6d3054 and 4df84ec; the README says how). The
+present commits build release 1.3, which is not yet signed off and changes
+the outline (section Release 1.3 below).
+
 The block is signed off at release 1.1: one ``make signoff`` from a clean
 checkout of commit e6d3054 (run r17) gives SIGNOFF PASS at both levels, and
 ``signoff/pending`` lists nothing. Revision 2 (section Revision 2 below) is
@@ -528,12 +533,13 @@ Revision 2
 
 Revision 2 adds the line mask of the interface note (Vilnius-PNC interface,
 Line mask) as an ECO on the routed top of release 1.1 (the specification,
-Revision 2: line mask). Nothing changes at the ports, pins, pin order,
+Revisions). Nothing changes at the ports, pins, pin order,
 outline or supply straps, and the cell keeps the name ``pnc_top``, so the
 chip takes revision 2 by exchanging the views alone.
 
-``make handoff`` writes the revised top's views into
-``build/handoff/pnc_top_line_mask/``, beside those of release 1.1.
+``make handoff``, run in a checkout of commit 4df84ec, writes the revised
+top's views into ``build/handoff/pnc_top_line_mask/``, beside those of
+release 1.1.
 Integration takes the following from there:
 
 .. list-table::
@@ -594,3 +600,39 @@ LINE_MASK0 or LINE_MASK1, because release 1.1 answers those addresses with
 PSLVERR.
 When it moves the mask, it sets the new bits before it clears the old ones
 (Vilnius-PNC interface, Line mask).
+
+Release 1.3
+-----------
+
+Release 1.3 builds both levels anew from revision 2's RTL, with spare cells
+in every level (the specification, Spare cells), on outlines derived again
+(the specification, Outline of release 1.3). Its first pass is recorded in
+run r22 and is not signed off. For the chip it changes the following against
+release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - block
+     - 3,580.8 x 1,790.4 um (6.411 mm2)
+     - 3,624.0 x 1,812.0 um (6.567 mm2)
+   * - partitions
+     - 813.6 x 1,627.2 um at x = 206.4, 1,060.0, 1,913.6 and 2,767.2 um
+     - 820.8 x 1,641.6 um at x = 220.8, 1,081.6, 1,942.4 and 2,803.2 um
+   * - TopMetal1 strap pitch
+     - 42.68 um
+     - 43.04 um
+   * - pins
+     - as placed on the old outline
+     - the same edges and order, positions moved with the outline
+   * - spare cells
+     - none
+     - 38 groups in the top and 28 in each partition, named ``spare_*``
+
+The ports, registers, ID (0x504E4302), modes, constraints and scan chains
+keep release 1.2's definitions. The chip's TopMetal2 crossings follow the new
+strap pitch, and a metal-only fix of a later release reconnects the spare
+cells without moving any cell.

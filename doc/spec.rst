@@ -377,20 +377,45 @@ placement and carries routes and the clock trunk. Top utilization is counted
 over those regions. The outlines are derived again from the cell area as
 placed whenever the logic changes.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 8940aad. The outlines below follow from the
+standard-cell area of that RTL as placed (scan flops, placement repair and
+port buffers included, no clock tree or hold cells), from the floorplan check
+of run r06: 414,155 um2 in the partition and 495,954 um2 in the top. Core
+margins are 3.78 um at the south and north edges and 0.96 um at the east and
+west edges.
+
+- Partition: the core less the four tap RAMs and their halos
+  (647,890 um2) must hold the cells at 62%, so
+  (W - 1.92)(2W - 7.56) - 647,890 = 414,155 / 0.62 gives W = 814.0 um. The
+  width is rounded to 813.6 um, a multiple of 2.4 um, so that it stays on the
+  0.48 um site grid and the strap pitch, (W + 40) / 20, stays on the 0.01 um
+  grid. The partition is 813.6 x 1,627.2 um (1.324 mm2) at 62.1%.
+- Top: with the partitions fixed, the column width c sets the block. The top's
+  free area is the core less the partition band (partitions, halos and
+  channels) and the report RAMs with their halos (120,294 um2). It must hold
+  the top's cells at 64% (774,928 um2), which gives c = 206.7 um, rounded to
+  206.4 um, and a strip of 60 + c / 2 = 163.2 um, still above the 119 um
+  report RAMs.
+- Block: c + 4 x 813.6 + 3 x 40 = 3,580.8 um wide and 1,627.2 + 163.2 =
+  1,790.4 um high, 2:1, 6.411 mm2, under the 7 mm2 ceiling. The top is then at
+  64.1%.
+
+Releases 1.1 and 1.2 use this outline, and the first one is retired.
+
 Outline of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 took its outline from the standard-cell area of the frozen RTL
-(commit 8940aad) as placed: a partition of 813.6 x 1,627.2 um, a 206.4 um
-column and a 3,580.8 x 1,790.4 um block. Release 1.3 adds the line mask to the
-top and spare cells to both levels, so the outlines are derived again from the
-same targets. The cell areas are those of revision 2 as placed on release
-1.1's outline (scan flops, placement repair and port buffers included, no
-clock tree or hold cells), from the floorplan check: 423,272 um2 in the
-partition, whose RTL is unchanged, and 525,026 um2 in the top, 29,000 um2 more
-than at freeze. The spares add 1.5% of each (Spare cells, below). Core margins
-are 3.78 um at the south and north edges and 0.96 um at the east and west
-edges.
+Release 1.3 adds the line mask to the top and spare cells to both levels, so
+the outlines are derived again from the same targets. The cell areas are those
+of revision 2 as placed on release 1.1's outline (scan flops, placement repair
+and port buffers included, no clock tree or hold cells), from the floorplan
+check: 423,272 um2 in the partition, whose RTL is unchanged, and 525,026 um2
+in the top, 29,000 um2 more than at freeze. The spares add 1.5% of each (Spare
+cells, below). Core margins are 3.78 um at the south and north edges and 0.96
+um at the east and west edges.
 
 - Partition: with 28 spare groups the cells take 429,673 um2. The core less
   the four tap RAMs and their halos, (W - 1.92)(2W - 7.56) - 646,434 um2 as the
