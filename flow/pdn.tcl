@@ -64,6 +64,20 @@ if {$level eq "pnc_top"} {
       odb::dbSBox_create {*}$foot STRIPE
     }
   }
+
+  # The feet come after pdngen has made its vias, so a rail below the straps' first start in the strip has no
+  # via over the partitions. On the 1,641.6 um partition the strip's lowest row sat on such a VSS rail, fed only
+  # from the column and 1.3 mm away, and the clock root placed there dropped 53 mV. Rows under the straps'
+  # start are taken out.
+  set strap_start [lindex [lsort -integer [lmap foot $feet { lindex $foot end }]] 0]
+  set part_top [tcl::mathfunc::max {*}[lmap part $parts { [$part getBBox] yMax }]]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $part_top && [$box yMin] < $strap_start} {
+      puts "row [$row getName] at [expr {double([$box yMin]) / $dbu}] um lies under the straps' start, removed"
+      odb::dbRow_destroy $row
+    }
+  }
 }
 
 check_power_grid -net VDD

@@ -283,14 +283,19 @@ proc fill_ends {pitch} {
 
 # The grid gives way to the groups at region ends, so that both together come to the count
 set grid_target $groups
-for {set round 0} {$round < 3} {incr round} {
+set layouts {}
+for {set round 0} {$round < 4} {incr round} {
   set pitch [search_pitch $grid_target]
   set points [grid_points $pitch]
   set grid_groups [llength $points]
   lassign [fill_ends $pitch] reach reach_at
-  if {[llength $points] <= $groups || $grid_target <= 1} break
-  set grid_target [expr {max(1, $grid_target - ([llength $points] - $groups))}]
+  set miss [expr {[llength $points] - $groups}]
+  lappend layouts [list [expr {abs($miss)}] $round $pitch $points $grid_groups $reach $reach_at]
+  if {$miss == 0} break
+  set grid_target [expr {max(1, $grid_target - $miss)}]
 }
+lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $layouts]] 0] miss round pitch points grid_groups \
+  reach reach_at
 
 # PLACEMENT OF THE GROUPS
 set core [$block getCoreArea]
