@@ -61,6 +61,14 @@ if {[info exists free_scan_enable]} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 }
+
+# The top's own clk_dsp inputs meet its own registers, which the fast corner clocks up to 0.3 ns after the
+# block's mean arrival of clk_dsp, the mean that flat timing counts their budgets from. Repair sessions give
+# them that much more hold than the constraints ask, or flat timing misses it (-0.033 ns, r22).
+if {[info exists free_scan_enable] && $level eq "pnc_top"} {
+  set_input_delay {*}[at_mean_arrival clk_dsp] -min [expr {-0.2 - $flat_hold_extra}] \
+    [get_ports {rpt_ready scan_in[18] scan_in[19] scan_in[20]}]
+}
 set_dont_use $dont_use
 
 # Data slews are held to a third of the library's limit. Past that, the flow's parasitics and the sign-off's

@@ -120,5 +120,6 @@ set spare_share 1.5                            ;# percent of the placed standard
 set max_data_slew 0.8                          ;# ns, slow corner
 set setup_margin 0.10                          ;# ns, for the step from estimates to extraction
 set hold_margin 0.05                           ;# ns, past the 50 ps uncertainty of the SDC
+set flat_hold_extra 0.35                       ;# ns, top's own clk_dsp inputs, for flat timing (r22)
 set eco_setup_margin 0.15                      ;# ns, the sign-off read up to 0.13 ns less setup slack than the ECO (r09)
 set eco_area_per_period 20                    ;# percent of area for 1% of period, the core has room
