@@ -154,8 +154,7 @@ The drift has two parts. In the partition the RAM branch (a tap, one
 sg13g2_buf_16 and a drop per RAM, on long spine wires) reaches the RAM pins
 0.07 to 0.12 ns earlier once extracted, and the register tree, many short
 leaf nets, reaches its registers 0.04 to 0.08 ns later. At the top the report
-RAMs' branch stays where the estimate put it and the register tree arrives
-0.12 ns later. Both parts come from the placement parasitics, which give every
+RAMs' branch arrives 0.06 ns later and the register tree 0.19 ns later. Both parts come from the placement parasitics, which give every
 clock wire the same resistance and capacitance per micron whatever layer the
 router then takes.
 
@@ -178,13 +177,13 @@ gives, stage by stage at the slow corner (run r22):
      - +0.14 to +0.20 ns
      - 0.532 to 0.538 ns
    * - report RAMs
-     - 1.151 ns
-     - 1.269, 1.272 ns
-     - +0.12 ns
-     - 0.494, 0.495 ns
+     - 1.221 ns
+     - 1.354, 1.358 ns
+     - +0.13 to +0.14 ns
+     - 0.555, 0.556 ns
 
-Every tap and report RAM lands within 0.05 ns of 1.30 ns at the slow corner,
-inside the aim of 0.1 ns, and within 0.06 ns of 0.55 ns at the fast corner.
+Every tap and report RAM lands within 0.06 ns of 1.30 ns at the slow corner,
+inside the aim of 0.1 ns, and within 0.02 ns of 0.55 ns at the fast corner.
 
 The check
 ---------
@@ -237,22 +236,24 @@ the RAM branch itself takes.
    * - part of the budget, slow corner
      - figure
    * - pin to the RAM clock pins
-     - 0.71 to 0.73 ns
+     - 0.71 to 0.72 ns
    * - planned offset
      - 1.30 ns (measured 1.32 to 1.35 ns, run r22)
    * - register line and tree, pin to registers
-     - 2.08 to 2.32 ns, with three line stages
+     - 1.95 to 2.17 ns, with three line stages
    * - limit from the pin
-     - 2.7 ns, so 0.38 ns remain
+     - 2.7 ns, so 0.53 ns remain
 
-At the fast corner the RAMs are reached at 0.28 to 0.30 ns and the registers
-at 0.84 to 0.94 ns. The figures come from ``make check-insertion`` and
-``make check-schedule`` on the routed partition of commit 9ac5c8f. The tree
+At the fast corner the RAMs are reached at 0.28 to 0.29 ns and the registers
+at 0.77 to 0.86 ns. The figures come from ``make check-insertion`` and
+``make check-schedule`` on the routed partition of run r22. Release 1.1's
+register branch, trimmed to the plan on the estimate, reached its registers
+at 2.08 to 2.32 ns. The tree
 builder's own branch, used before (run r09), ran six levels deep through the
 middle of the RAMs, reached them at 1.19 ns and needed six line stages, so the
 registers came to 2.74 ns.
 
 At the top the report RAMs keep a branch built by the tree builder, since the
 top's register tree is deeper than the offset needs. The stages go ahead of
-that branch instead, and the report RAMs stand at -1.27 ns slow and -0.49 ns
-fast against their drivers (run r22).
+that branch instead, and the report RAMs stand at -1.35 and -1.36 ns slow and
+-0.56 ns fast against their drivers (run r22).

@@ -293,6 +293,8 @@ The plan of the line-mask ECO was reviewed in the same way before it was
 built. The rows name the bench runs of the patched bench (the cases ``mask``
 and ``maskstep`` play inside the runs named), the make targets of the ECO and
 the checks of its sign-off configuration ``signoff/pnc_top_line_mask.toml``.
+The ECO's targets and configuration are those of commit 4df84ec (release
+1.2), and left main with release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +371,73 @@ the checks of its sign-off configuration ``signoff/pnc_top_line_mask.toml``.
        report matched whole to the old or the new mask, and both seen
 
 No finding was rejected, and no requirement was eased.
+
+Release 1.3: RTL with spare cells
+---------------------------------
+
+The plan of release 1.3 (both levels built anew from revision 2's RTL, with
+spare cells, on outlines derived again) was reviewed against the logs,
+reports and configurations of releases 1.1 and 1.2. Layout runs are named by
+their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The register branch was trimmed to about 1.32 ns on the tree's
+       estimate, yet the routed offsets came to 1.44 to 1.48 ns (report
+       RAMs about 1.41 ns). A trim landing late in its 0.125 ns window
+       would route outside the 0.2 ns tolerance.
+     - serious
+     - The trim aims 0.137 ns short of 1.30 ns, the drift measured on
+       release 1.1, and the clock schedule note gives the drift and its
+       cause. The aim is within 0.1 ns at the slow corner; the requirement
+       stays 0.2 ns.
+     - ``make check-schedule`` on the routed databases at both corners, with
+       the offsets stage by stage in r22 (slow -1.321 to -1.347 ns for the
+       tap RAMs, -1.354 and -1.358 ns for the report RAMs)
+   * - S2
+     - A metal-only change can add no cell. With leaves full at fanout 8 a
+       spare flop needs a new clock leaf, a long net needs a diode and a
+       hold miss a delay cell, and the planned group had one buffer only.
+     - serious
+     - Each group adds a second buf_4, one dlygate4sd3_1 and two antennanp.
+       Its 29 inputs also need two tie cells of each kind, since one tie
+       cell may drive eight.
+     - each level's ``spares.rpt`` and the floorplan check's spare lines
+       (r22); the spare census of ``make check-scan``; release 1.4's
+       metal-only ECO is still to use them
+   * - S3
+     - A group of the planned cells is 172 um2, not 200, and the counts came
+       from an old area estimate, so spares would take 1.3 to 1.4%.
+     - minor
+     - The count of each level comes from its placed cell area and the
+       group's area with S2's additions (228.6 um2).
+     - ``spares.rpt`` of each level in r22: 28 groups and 1.49% in the
+       partition, 36 groups and 1.55% in the top
+   * - S4
+     - Without the ECO steps the top's mutant and coverage run alone took
+       36 to 40 minutes of CI.
+     - minor
+     - CI runs the top's mutants apart from its bench and coverage, with six
+       cores, beside the partition's run; its time is measured before it is
+       stated.
+     - CI run time in r22
+   * - S5
+     - The top's configuration allowed apb_pwdata[25] to [31] as unread
+       inputs, which the LINE_MASK registers read in revision 2, so the
+       structure check would fail on an entry that matches nothing.
+     - minor
+     - The ECO configuration's revision 2 entries moved into
+       ``signoff/pnc_top.toml``: the narrowed [[allow]] and the mask
+       snapshot in the handshake rule.
+     - the sign-off's structure and crossings checks at the top in r22
+
+No finding was rejected, and no requirement was eased.
+

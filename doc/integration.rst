@@ -630,7 +630,7 @@ release 1.2:
      - the same edges and order, positions moved with the outline
    * - spare cells
      - none
-     - 38 groups in the top and 28 in each partition, named ``spare_*``
+     - 36 groups in the top and 28 in each partition, named ``spare_*``
 
 The ports, registers, ID (0x504E4302), modes, constraints and scan chains
 keep release 1.2's definitions. The chip's TopMetal2 crossings follow the new

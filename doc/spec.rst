@@ -493,8 +493,10 @@ regions are found from the rows, the macro and partition halos and the hard
 blockages, so no group stands in a channel, halo, keep-out or blocked strip.
 Where the tiles leave the end of a region more than 1.25 pitches from any
 group, a group is added there, and the grid's pitch grows so that the count
-holds where the regions allow. The top's strip east of the report RAMs, a row band 22 um high,
-needs this.
+comes out as close as the regions allow. The top's strip east of the report RAMs, a row band 22 um high,
+needs this. The strip's lowest row, which lay on a VSS rail without vias
+over the partitions, is taken out of the top (section Power grid), so its
+groups stand one row higher.
 
 .. list-table::
    :header-rows: 1
@@ -510,16 +512,19 @@ needs this.
      - 230 um
      - 1.49%
    * - pnc_top
-     - 38 (28 on the grid, 10 at region ends)
-     - 170 um
-     - 208 um
-     - 1.63%
+     - 36 (29 on the grid, 7 at region ends)
+     - 166 um
+     - 197 um
+     - 1.55%
 
 The distance is measured along the wires, from every free row of a logic
 region to the nearest group, so a register anywhere has a group within about
 230 um, and a net longer than 100 um takes one of the group's diodes. The
 top's column and strip are narrow against the pitch, so the groups at region
-ends come to four more than 1.5% asks. Spares count as standard-cell
+ends come to two more than 1.5% asks. The plan's pitch of 135 to 150 um
+assumed the logic area shared evenly, 155 um in a partition. The tiles give a
+wider grid pitch because a tile that is partly logic counts whole, and the
+greatest distance, not the pitch, is what a fix depends on. Spares count as standard-cell
 area in utilization, IR drop and power. They are not hold buffers, they are on
 no scan chain, and the floorplan check and the scan check report them apart.
 
@@ -532,11 +537,14 @@ TopMetal1 straps are their supply pins, and the top's TopMetal1 straps lie on
 the same pitch and positions, so each strap runs the full height of the block.
 The partition pitch (width plus channel, 860.8 um) must be a whole number of
 strap pitches, and stays so whenever the outline is derived again (20 pitches
-of 43.04 um). The 3%
-static IR limit is split into 2% inside a partition and 1% in the top, since
-the drops of the two levels add. The drop along TopMetal1 between the chip's
-TopMetal2 crossings falls to the chip, and the integration notes state the
-TopMetal2 pitch that the figures assume.
+of 43.04 um). The 3% static IR limit is split into 2% inside a partition and
+1% in the top, since the drops of the two levels add. The drop along TopMetal1
+between the chip's TopMetal2 crossings falls to the chip, and the integration
+notes state the TopMetal2 pitch that the figures assume. The top's straps over
+the strip start about 1.3 um above the partitions' halos, and the straps that
+carry them down over the partitions come after the grid's vias, so a row of
+the strip whose lower rail lies below that start would have no via over the
+partitions. That row is left out of the top.
 
 Scan
 ----
