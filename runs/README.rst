@@ -331,6 +331,26 @@ counts need a routed database and are empty until a level routes.
      - 0
      - 0
      - ECO 542,598
+   * - r22 release 1.3 first pass, first whole run
+     - 77cf455 (checks of e45210a)
+     - pnc_part, pnc_top
+     - make signoff: SIGNOFF OPEN at both levels (die-area goals pending); own static drop failed at the top (VSS 4.451%)
+     - partition +0.098 (sign-off +0.138); top +0.824 (sign-off +0.760)
+     - 0
+     - partition +0.090 (sign-off +0.089); top +0.080 (sign-off +0.077)
+     - 0
+     - 0
+     - partition 452,275; top 548,217
+   * - r22 release 1.3 first pass, final top
+     - 6fac990
+     - pnc_part, pnc_top
+     - strip row under the straps' start removed, top inputs' flat hold margin; top sign-off OPEN (die-area goal, levels); every own check passes
+     - partition as above; top +0.444 (sign-off +0.423)
+     - 0
+     - top +0.075 (sign-off +0.074)
+     - 0
+     - 0
+     - partition 452,275; top 557,940
 
 The bench's mutant and coverage figures are in r05, and the random-start diagnosis
 and the register names of pnc_pos are in r10. r14 records the function checks
@@ -339,4 +359,7 @@ after the bench caught two more of the top's mutants.
 Sign-off runs are recorded in ``signoff.csv`` once a whole run has been made; the
 release run r15 wrote the released levels' figures, which equal r12's, r17
 matched them within the record check's 2%, and r21 wrote them again
-unchanged together with the ECO top's rows (pnc_top_line_mask).
+unchanged together with the ECO top's rows (pnc_top_line_mask). r22 wrote release 1.3's
+first-pass figures over the rows of pnc_part and pnc_top (its first whole run for
+the partition, the final top's run for the top); the released levels' figures
+stay in the history of the file at r21.

@@ -21,14 +21,11 @@ step() {
 }
 
 # FUNCTION
-# The mutant runs are the longest steps. The top's mutants run apart from its bench and coverage, with the most
-# cores, and all three sign-off runs go side by side.
-function_part() {
-  step function_part signoff run signoff/pnc_part.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/function_part"
-}
-
-function_top() {
-  step function_top signoff run signoff/pnc_top.toml --only lock,design,bench,coverage -j 3 --out "$out/function_top"
+# The mutant runs are the longest steps, so each level's mutants run apart from its bench and coverage, with the
+# most cores, and all four sign-off runs go side by side.
+function_run() {
+  local name=$1 level=$2 checks=$3 cores=$4
+  step "$name" signoff run "signoff/$level.toml" --only "$checks" -j "$cores" --out "$out/$name"
 }
 
 functional() {
@@ -36,13 +33,22 @@ functional() {
   step assertions make check-assertions
   step assertions_broken make check-assertions-broken
   step directed make -j 3 sim-strobe3 sim-shiftfunc sim-presetnwin
-  function_part >"$out/function_part.txt" 2>&1 &
-  local part_pid=$!
-  function_top >"$out/function_top.txt" 2>&1 &
-  local top_pid=$!
-  step mutants_top signoff run signoff/pnc_top.toml --only mutants -j 6 --out "$out/mutants_top"
-  wait $part_pid $top_pid
-  cat "$out/function_part.txt" "$out/function_top.txt"
+  local runs=(
+    "function_part pnc_part lock,design,bench,coverage 2"
+    "mutants_part pnc_part mutants 5"
+    "function_top pnc_top lock,design,bench,coverage 3"
+    "mutants_top pnc_top mutants 5"
+  )
+  local pids=()
+  for run in "${runs[@]}"; do
+    read -r name level checks cores <<< "$run"
+    function_run "$name" "$level" "$checks" "$cores" >"$out/$name.txt" 2>&1 &
+    pids+=($!)
+  done
+  wait "${pids[@]}"
+  for run in "${runs[@]}"; do
+    cat "$out/${run%% *}.txt"
+  done
 }
 
 # LAYOUT
