@@ -28,6 +28,22 @@ at 62% and 64% they give a partition of 820.8 x 1,641.6 um and a column of
 220.8 um, so the block is 3,624.0 x 1,812.0 um (6.567 mm2). The
 specification's section Outline of release 1.3 has the derivation.
 
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core (rows)
+     - release 1.1 die
+   * - pnc_part
+     - 820.8 x 1,641.6 um, 1,347,425 um2
+     - 818.88 x 1,632.96 um at (0.96, 3.78), 1,337,198 um2
+     - 813.6 x 1,627.2 um, 1,323,890 um2
+   * - pnc_top
+     - 3,624.0 x 1,812.0 um, 6,566,688 um2
+     - 3,622.08 x 1,803.06 um at (0.96, 3.78), 6,530,828 um2
+     - 3,580.8 x 1,790.4 um, 6,411,064 um2
+
 .. code-block:: text
 
    PASS utilization            62.1% of 692225 um2 (target 62%, cells 430189 um2)
@@ -248,7 +264,8 @@ every chain with the spare census (28 and 36 groups, every kind in every
 group, none on a chain or a clock, scan or reset net), four-state, the
 floorplan check at both levels with its spare lines, and the equivalence of
 both levels' final netlists with the RTL. Each new check fails on its
-doctored input (``make check-floorplan-broken``, ``check-spares-broken``).
+doctored input (``make check-floorplan-broken``, ``check-spares-broken``,
+and ``check-ir-groups-broken``, whose top table lacks the clock group).
 
 Not run or not closed
 ---------------------

@@ -183,6 +183,17 @@ check-ir-estimate:
 
 ir_broken_scope := pnc_part_u_part9:pnc_part:pnc_tb/dut/u_part9
 
+# The report must fail on copies of the workload tables in which the top's session gave no clock power
+.PHONY: check-ir-groups-broken
+check-ir-groups-broken:
+	@rm -rf $(CHECKS)/broken/ir_groups
+	@mkdir -p $(CHECKS)/broken/ir_groups
+	cp $(CHECKS)/ir/*.tsv* $(CHECKS)/broken/ir_groups/
+	sed -i '/^group\tclock\t/d' $(CHECKS)/broken/ir_groups/pnc_top.tsv
+	! python3 scripts/checks/ir_report.py --report $(CHECKS)/ir_drop_groups_broken.rpt --pitch $(TM2_PITCH) \
+	  --activity workload $(call ir_tables,$(CHECKS)/broken/ir_groups,$(ir_workload)) > /dev/null
+	grep -E '^CHECK FAIL.*not for every group' $(CHECKS)/ir_drop_groups_broken.rpt
+
 # The check must fail at 25 times the estimated power, and on a partition scope that holds no net of the workload
 check-ir-broken: $(IR_ACTIVITY)
 	$(call ir_estimate_sessions,$(CHECKS)/broken/ir,5.0)
