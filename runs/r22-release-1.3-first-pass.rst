@@ -290,4 +290,8 @@ from its bench and coverage, took 1,697 s, and the partition's run of lock,
 design, bench, coverage and mutants on four cores became the longest step
 (2,567 s). CI therefore splits the partition's mutants off as well: four
 sign-off runs side by side (bench and coverage on two and three cores,
-mutants on five each). Its time on that split is recorded in the README.
+mutants on five each). On that split, at f7cb8d4, from a clean clone with
+an empty HOME and nothing else on the machine: 14 passed, 0 failed, in 1,590 s
+(26.5 minutes). The longest steps were the top's mutants (1,560 s), the
+top's bench and coverage (1,312 s), the partition's bench and coverage
+(1,259 s) and its mutants (1,074 s); the flow took 330 s.

@@ -74,6 +74,9 @@ schedule note gives the drift), the full flow of both levels to GDS from one
 `make`, the whole sign-off of both levels, and every own check on the new
 layouts (record r22). The ECO of release 1.2 (`eco/line_mask/`, its
 configuration, make rules, CI steps and the release 1.1 GDS check) left main.
+CI (`.ci/run` from a clean clone with an empty HOME) at f7cb8d4: 14 passed,
+0 failed, in 26.5 minutes, with each level's mutants in a run of their own
+(r22). The commits after it add a broken-input target, records and text.
 
 Open, each with its figure:
 
