@@ -26,7 +26,8 @@ spare cells in every level for a later metal-only fix, on outlines derived
 again with the mask and the spares in. It is **not signed off**. The whole
 sign-off gives SIGNOFF OPEN at both levels, with only the die-area goals
 open, since the locked goals still hold release 1.1's outline
-(`signoff/pending`). Every own check passes on the final layouts. Closure and
+(`signoff/pending`), and at the top the levels check, which finds the
+partition's run OPEN for that goal. Every own check passes on the final layouts. Closure and
 the release follow once the locked limits hold the derived outlines.
 
 ## Targets and results
