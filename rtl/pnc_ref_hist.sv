@@ -15,6 +15,7 @@ module pnc_ref_hist
 
   // CONFIGURATION
   input  logic                     cfg_adapt_en,
+  input  logic                     cfg_pen_en,
   input  logic [3:0]               cfg_mu_shift,
   input  logic [23:0]              cfg_eps,
   input  logic [11:0]              cfg_gap_limit,
@@ -54,7 +55,11 @@ module pnc_ref_hist
   // CARRIER AND SYMBOL
   output logic signed [CAR_W-1:0]  car_cos,
   output logic signed [CAR_W-1:0]  car_sin,
-  output logic [HOP_W-1:0]         sym_hop
+  output logic [HOP_W-1:0]         sym_hop,
+
+  // SET CONFIGURATION
+  output logic                     set_pen_en,
+  output logic [1:0]               set_sym_sel
 );
 
   localparam int CYCLE_W = $clog2(2 * SLOTS);
@@ -92,6 +97,8 @@ module pnc_ref_hist
   logic [GX_W-1:0]             gain;                 // g(n-1)
   logic [3:0]                  mu_shift;
   logic [23:0]                 eps;
+  logic                        adapt_en;
+  logic [15:0]                 pinc [HOPS];
   logic                        update_en;
 
   // SET CONTROL
@@ -103,7 +110,7 @@ module pnc_ref_hist
     .gap            (gap),
     .fill_full      (fill_full),
     .clear_block    (clear_block),
-    .cfg_adapt_en   (cfg_adapt_en),
+    .cfg_adapt_en   (1'b1),
     .cfg_gap_limit  (cfg_gap_limit),
     .cmd_clear      (cmd_clear),
     .cmd_one_hop    (cmd_one_hop),
@@ -144,10 +151,10 @@ module pnc_ref_hist
     .rst_n     (rst_n),
     .step      (set_hop_valid),
     .hop       (set_hop),
-    .cfg_pinc0 (cfg_pinc0),
-    .cfg_pinc1 (cfg_pinc1),
-    .cfg_pinc2 (cfg_pinc2),
-    .cfg_pinc3 (cfg_pinc3),
+    .cfg_pinc0 (pinc[0]),
+    .cfg_pinc1 (pinc[1]),
+    .cfg_pinc2 (pinc[2]),
+    .cfg_pinc3 (pinc[3]),
     .car_cos   (car_cos),
     .car_sin   (car_sin)
   );
@@ -188,12 +195,22 @@ module pnc_ref_hist
   end
 
   // SET PARAMETERS
+  // Every configuration field that a set uses is taken in the cycle of set_take, as the hop scheduler takes
+  // SYMBOL.LENGTH and HOP_SEQ, so a copy that lands during a set reaches only later sets. The set controller
+  // samples its adapt enable one cycle earlier, so that input is held at 1 and ADAPT_EN joins the update
+  // enable here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_next <= '0;
       gain <= '0;
       mu_shift <= '0;
       eps <= '0;
+      adapt_en <= 1'b0;
+      set_pen_en <= 1'b0;
+      set_sym_sel <= '0;
+      for (int h = 0; h < HOPS; h++) begin
+        pinc[h] <= '0;
+      end
       set_hop_valid <= 1'b0;
       update_en <= 1'b0;
     end else begin
@@ -205,9 +222,16 @@ module pnc_ref_hist
         gain <= gain_next;
         mu_shift <= cfg_mu_shift;
         eps <= cfg_eps;
+        adapt_en <= cfg_adapt_en;
+        set_pen_en <= cfg_pen_en;
+        set_sym_sel <= cfg_sym_sel;
+        pinc[0] <= cfg_pinc0;
+        pinc[1] <= cfg_pinc1;
+        pinc[2] <= cfg_pinc2;
+        pinc[3] <= cfg_pinc3;
       end
       if (set_hop_valid) begin
-        update_en <= set_trained && !set_new_hop;
+        update_en <= adapt_en && set_trained && !set_new_hop;
       end
     end
   end

@@ -21,8 +21,8 @@ module pnc_smp_dist
   input  logic [2:0]                         ref_clear_sel,
   input  logic signed [CAR_W-1:0]            car_cos,
   input  logic signed [CAR_W-1:0]            car_sin,
-  input  logic                               cfg_pen_en,
-  input  logic [1:0]                         cfg_sym_sel,
+  input  logic                               set_pen_en,
+  input  logic [1:0]                         set_sym_sel,
 
   // TO THE PARTITIONS
   output logic [PARTS-1:0]                   part_smp_valid,
@@ -66,8 +66,8 @@ module pnc_smp_dist
   assign part_ref_update_en = ref_update_en;
 
   // PER-PARTITION REGISTERS
-  // Each partition has its own copy, placed over its pins and clocked from
-  // the clock branch that feeds the partition.
+  // Each partition has its own copy, which the placer keeps near that
+  // partition's pins. They are clocked from the top's register tree.
   for (genvar part = 0; part < PARTS; part++) begin : gen_part
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -87,8 +87,8 @@ module pnc_smp_dist
         part_ref_symbol_end[part] <= ref_symbol_end;
         part_ref_clear[part] <= ref_clear;
         part_ref_clear_sel[part] <= ref_clear_sel;
-        part_cfg_pen_en[part] <= cfg_pen_en;
-        part_cfg_sym_sel[part] <= cfg_sym_sel;
+        part_cfg_pen_en[part] <= set_pen_en;
+        part_cfg_sym_sel[part] <= set_sym_sel;
         dem_valid[part] <= part_dem_valid[part];
       end
     end

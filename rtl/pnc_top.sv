@@ -167,6 +167,8 @@ module pnc_top
   logic signed [CAR_W-1:0]  car_cos;
   logic signed [CAR_W-1:0]  car_sin;
   logic [HOP_W-1:0]         sym_hop;
+  logic                     set_pen_en;
+  logic [1:0]               set_sym_sel;
 
   pnc_ref_hist u_ref_hist (
     .clk            (clk_dsp_root),
@@ -178,6 +180,7 @@ module pnc_top
     .fill_full      (fill_full),
     .clear_block    (clear_block),
     .cfg_adapt_en   (cfg_adapt_en),
+    .cfg_pen_en     (cfg_pen_en),
     .cfg_mu_shift   (cfg_mu_shift),
     .cfg_eps        (cfg_eps),
     .cfg_gap_limit  (cfg_gap_limit),
@@ -209,7 +212,9 @@ module pnc_top
     .ref_clear_sel  (ref_clear_sel),
     .car_cos        (car_cos),
     .car_sin        (car_sin),
-    .sym_hop        (sym_hop)
+    .sym_hop        (sym_hop),
+    .set_pen_en     (set_pen_en),
+    .set_sym_sel    (set_sym_sel)
   );
 
   // PARTITION INTERFACE
@@ -257,8 +262,8 @@ module pnc_top
     .ref_clear_sel       (ref_clear_sel),
     .car_cos             (car_cos),
     .car_sin             (car_sin),
-    .cfg_pen_en          (cfg_pen_en),
-    .cfg_sym_sel         (cfg_sym_sel),
+    .set_pen_en          (set_pen_en),
+    .set_sym_sel         (set_sym_sel),
     .part_smp_valid      (part_smp_valid),
     .part_smp_line       (part_smp_line),
     .part_smp_data       (part_smp_data),
