@@ -182,7 +182,8 @@ break_spares = LEVEL=$(1) DEF=$(BUILD)/$(1)/layout/spares.def BREAK=$(2) OUT=$(F
 	$(OPENROAD) -exit -no_splash scripts/checks/break_spares.tcl > $(FLOORPLAN_BROKEN)/break_$(2).log 2>&1
 
 # The check must fail on a partition whose first tap RAM has been turned back to R0, on one whose spare group 0
-# stands in a tap RAM's halo or has its flop on a scan chain, and on a top whose spare group 0 stands in a channel
+# stands in a tap RAM's halo or has its flop on a scan chain, on one whose chains are unstitched, and on a top
+# whose spare group 0 stands in a channel
 check-floorplan-broken: $(PART)/layout/spares.odb $(TOP)/layout/spares.odb
 	@mkdir -p $(FLOORPLAN_BROKEN)
 	sed -E '0,/(RM_IHPSG13_2P_512x32_c2_bm_bist \+ FIXED \( [0-9]+ [0-9]+ \)) FS/s//\1 N/' \
@@ -192,6 +193,9 @@ check-floorplan-broken: $(PART)/layout/spares.odb $(TOP)/layout/spares.odb
 	$(call floorplan_broken,pnc_part,halo,spare-keep-outs|spare-regions)
 	$(call break_spares,pnc_part,chain)
 	$(call floorplan_broken,pnc_part,chain,chain|spare-chains)
+	$(call break_spares,pnc_part,unstitched)
+	$(call floorplan_broken,pnc_part,unstitched,chains)
+	grep -E '^FAIL +spare-chains ' $(FLOORPLAN_BROKEN)/unstitched.log
 	$(call break_spares,pnc_top,channel)
 	$(call floorplan_broken,pnc_top,channel,spare-keep-outs|spare-regions)
 

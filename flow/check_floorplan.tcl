@@ -414,10 +414,16 @@ foreach bterm [$block getBTerms] {
 }
 set expected [expr {$level eq "pnc_part" ? $part_chains : [tcl::mathop::+ {*}[lmap {clock count} $top_chains { set count }]]}]
 set scan_flops [llength [lmap inst $cells { expr {[[$inst getMaster] getName] in $scan_masters ? 1 : [continue]} }]]
-if {$chains} {
+
+# Chains are stitched after the first global placement, so only a layout whose cells are still unplaced may
+# have none. Taps and tie cells are placed at the floorplan, so the scan flops decide.
+set placed_flops [llength [lmap inst $cells {
+  expr {[[$inst getMaster] getName] in $scan_masters && [$inst isPlaced] ? 1 : [continue]} }]]
+set placed [expr {$scan_flops > 0 && $placed_flops == $scan_flops}]
+if {$chains || $placed} {
   verdict [expr {$chains == $expected && $stitched == $scan_flops}] chains "$chains chains of $expected, $stitched of $scan_flops scan flops"
 } else {
-  puts [format "%-4s %-22s %s" SKIP chains "none stitched, $scan_flops scan flops"]
+  puts [format "%-4s %-22s %s" SKIP chains "none stitched, $scan_flops scan flops, $placed_flops placed"]
 }
 
 # SPARE CELLS
@@ -480,6 +486,8 @@ set spares_on_chains [lsort -unique $spares_on_chains]
 if {$chains} {
   verdict [expr {[llength $spares_on_chains] == 0}] spare-chains \
     "[llength $spares_on_chains] spares on scan chains [lrange $spares_on_chains 0 2]"
+} elseif {$placed} {
+  verdict 0 spare-chains "no chain stitched in a placed layout, so spares on chains cannot be judged"
 } else {
   puts [format "%-4s %-22s %s" SKIP spare-chains "no chain stitched"]
 }

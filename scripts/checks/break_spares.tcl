@@ -36,7 +36,19 @@ proc move_group {x y} {
 
 # BREAK=halo stands the group on the top edge of the first tap RAM, in its halo. BREAK=channel stands it in the
 # first hard blockage that covers no macro. BREAK=chain puts the group's flop input D on a scan chain link.
+# BREAK=unstitched takes every scan flop's SCD pin off its net, as a layout that lost its stitching.
 switch $::env(BREAK) {
+  unstitched {
+    set count 0
+    foreach inst [$block getInsts] {
+      set pin [$inst findITerm SCD]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        $pin disconnect
+        incr count
+      }
+    }
+    puts "took $count SCD pins off their nets"
+  }
   halo {
     set ram [lindex [lsort [lmap inst [$block getInsts] {
       expr {[[$inst getMaster] getName] eq $tap_ram ? [$inst getName] : [continue]} }]] 0]
