@@ -460,8 +460,8 @@ minimum low times are:
      - after release
    * - rst_dsp_n
      - 48 ns
-     - the tap RAMs are cleared for 512 clk_dsp cycles, and sets that begin
-       meanwhile are dropped and counted
+     - the tap RAMs are cleared, and sets that begin for 528 clk_dsp cycles
+       after the release has passed the synchronizer are dropped and counted
    * - rst_afe_n
      - 64 ns with clk_afe running
      - with clk_afe stopped, its side stays in reset until its second edge
@@ -471,21 +471,22 @@ minimum low times are:
      - an access in the first pclk cycle completes, with up to two more wait
        states
 
-At power-up all three must be asserted. Functional use after scan shift
-starts with rst_dsp_n, because shift leaves random data in the tap RAMs. The
-bench runs +test=resets, +test=rstmid and +test=rstmin cover each reset
-alone, in mid-traffic and at its minimum length.
+At power-up all three must be asserted. Functional use after scan shift starts
+like power-up, as the interface note gives: scan_en and scan_mode fall while
+the clocks are low, with rst_dsp_n, rst_afe_n and presetn asserted in the same
+step. The bench runs +test=resets, +test=rstmid and +test=rstmin cover each
+reset alone, in mid-traffic and at its minimum length.
 
 Display strobes and the hop scheduler
 -------------------------------------
 
 disp_line and disp_frame come straight from the display timing. They are
 asynchronous, enter through two-flop synchronizers in clk_dsp, and must stay
-high for at least 3 clk_dsp cycles (24 ns). The constraints bound them by
-8 ns to the first synchronizer stage and do not check hold. The hop
+high and low for at least 3 clk_dsp cycles (24 ns) each. The constraints bound
+them by 8 ns to the first synchronizer stage and do not check hold. The hop
 scheduler counts line strobes after each frame strobe and requests a hop
-change at the line set by HOP_LINE. The change takes effect with the first
-set of the next symbol (interface note, Symbols, hops and demodulation).
+change at the line set by HOP_LINE. The change takes effect with the first set
+of the next symbol (interface note, Symbols, hops and demodulation).
 
 Scan
 ----
@@ -519,14 +520,15 @@ The block has 21 chains (the scan stage's report
 
 In shift mode scan_mode and scan_en are held at 1, every flop shifts on
 scan_clk (20 ns) through the clock mux at its root, and the synchronized
-resets are held inactive. The shift constraints give every port 10 ns in and
-out against scan_clk's mean register arrival, and each partition's ports
-12 ns. scan_mode and scan_en are 0 in functional use, where each scan input
-is timed on its chain's functional clock and the scan outputs are bounded by
-8 ns from their flops. The chains hold no lockup latches, since each stays in
-one clock domain. The shift simulation through every chain (``make
-check-scan``, ``build/checks/scan_shift.rpt``) passes at both levels in the
-release run.
+resets are held inactive. rst_dsp_n, rst_afe_n and presetn are held high
+during shift, because the reset synchronizers' flops are on the chains and are
+reset straight from the ports. The shift constraints give every port 10 ns in
+and out against scan_clk's mean register arrival, and each partition's ports
+12 ns. scan_mode and scan_en are 0 in functional use, where each scan input is
+timed on its chain's functional clock and the scan outputs are bounded by 8 ns
+from their flops. The chains hold no lockup latches, since each stays in one
+clock domain. The shift simulation through every chain (``make check-scan``,
+``build/checks/scan_shift.rpt``) passes at both levels in the release run.
 
 Revision 2
 ----------

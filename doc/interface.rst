@@ -115,7 +115,8 @@ Top-level ports
      - in
      - 1 each
      - async
-     - display line and frame strobes, high for at least 3 clk_dsp cycles
+     - display line and frame strobes, high and low for at least 3 clk_dsp
+       cycles each
    * - scan_en, scan_mode
      - in
      - 1 each
@@ -148,7 +149,9 @@ set start when its line index is 0 (every reference entry is one). A set is
 *discarded* when the four buses disagree on a line index, an index is not the
 previous one plus 1, a line 0 arrives without a reference word or the
 reverse. After any reset, overrun, discard or clear, assembly drops entries on
-all five FIFOs up to the next set start.
+all five FIFOs up to the next set start. Each FIFO drops up to its own next
+set start, so a bus out of step with the others can cost the following sets
+too, until the four buses show a set start together.
 
 A set *begins* when assembly pops its line 0. It is *complete* when line 15 is
 popped. A complete set waits in the fill buffer until the lanes take it.
@@ -156,15 +159,17 @@ popped. A complete set waits in the fill buffer until the lanes take it.
 - A set that begins while the fill buffer still holds a complete set is
   dropped whole and counted in OVERRUNS.
 - A set that begins while a tap clear is pending or running is dropped and
-  counted in DISCARDS. A complete set still waiting when a clear starts is
-  dropped and counted in DISCARDS too.
+  counted in DISCARDS. A set that has begun and is not yet taken when a clear
+  request reaches clk_dsp, complete or not, is dropped and counted in
+  DISCARDS then.
 - A discarded set is counted in DISCARDS.
 
 The lanes take the waiting set in the cycle after they finish the previous
-one, or at once if idle, so processing takes exactly 128 clk_dsp cycles a set.
-The capacity is 125 MHz / 128 = 977 kS/s. Sets offered every 32 clk_afe
-cycles with clk_afe at exactly clk_dsp / 4 are all processed, with no
-overrun.
+one, or at once if idle, so processing takes exactly 128 clk_dsp cycles a set
+(256 at LANES = 2). The capacity is 125 MHz / 128 = 977 kS/s (488 kS/s at
+LANES = 2). Sets offered every 32 clk_afe cycles (64 at LANES = 2) with
+clk_afe at exactly clk_dsp / 4 are all processed, with no overrun. clk_afe
+keeps its 31.25 MHz limit at LANES = 2.
 
 Reference history and gain
 --------------------------
@@ -195,9 +200,13 @@ Update enable
 
 A *gap* is any reset of clk_dsp or clk_afe, any dropped or discarded set, any
 tap clear, and any interval of more than GAP_LIMIT clk_dsp cycles between the
-beginnings of two accepted sets. The count h of consecutive accepted sets is
-set to 0 at a gap and incremented (saturating at 31) for every set taken by
-the lanes, the current set included. Set n applies tap updates when
+beginnings of two accepted sets. The interval is compared, when the later set
+begins, with the GAP_LIMIT of the copy held in that cycle. The count h of
+consecutive accepted sets is set to 0 at a gap and incremented (saturating at
+31) for every set taken by the lanes, the current set included. A gap
+restarts the count at the first set that begins after it, which counts 1; a
+complete set already waiting keeps its place in the run. Set n applies tap
+updates when
 
 - CTRL.ADAPT_EN is 1,
 - h is at least 17 with set n counted, so that x(n-16) to x(n) are
@@ -255,7 +264,8 @@ that brings the count to a multiple of 2^L ends a symbol.
   HOP_LINE = 0), a hop change is requested.
 - Line strobes are counted only after a frame strobe, and the count
   saturates at 4095. A request is raised on the strobe that brings the count
-  to HOP_LINE.
+  to the HOP_LINE of the copy held when the strobe is taken. A line strobe
+  taken in the same cycle as a frame strobe is not counted.
 - A requested hop change takes effect with the first set of the next symbol.
   Several requests before that set merge into one step.
   The scheduler steps its sequence index f (0 to 3, 0 after rst_dsp_n), and
@@ -308,6 +318,9 @@ The report word of the symbol is written with CTRL.RPT_EN = 1:
    * - 13:0
      - MAG
      - min(floor(m(pk) / 2^10), 16383)
+
+THRESH and CTRL.RPT_EN are those of the copy held in clk_dsp when the word is
+written.
 
 One word per symbol and a shortest symbol of 64 sets give at most 255 words
 in a 60 Hz frame at the full rate of 977 kS/s.
@@ -377,8 +390,9 @@ APB registers
 -------------
 
 The slave follows AMBA APB with wait states. apb_prdata, apb_pready and
-apb_pslverr come from registers. A register in the pclk domain completes one
-pclk cycle after the access phase begins. An access to clk_dsp state
+apb_pslverr come from registers. Every access completed in the pclk domain,
+unmapped addresses included, has one wait state: apb_pready is high in the
+second cycle of the access phase. An access to clk_dsp state
 (STATUS, CMD and the counters) is carried to clk_dsp by a handshake and
 completes within 16 pclk cycles. Unmapped addresses complete with PSLVERR;
 reads of them return 0. Writes to read-only registers and reads of CMD have
@@ -489,21 +503,31 @@ no effect and return 0, without PSLVERR, and complete in the pclk domain.
      - buffers that reached 256 words and dropped a report
 
 Configuration registers (0x004 to 0x038, the line mask included) live in the
-pclk domain and read back their written value.
-clk_dsp holds a copy of all of them, replaced as one set after every
-configuration write, after presetn releases and after rst_dsp_n releases. A
-copy reaches clk_dsp within 16 pclk cycles of the write completing, and sets
-taken by the lanes after that use it. The position unit takes the line mask
-from that copy once per symbol (Line mask).
+pclk domain and read back their written value in the fields given, and 0 in
+all other bits. clk_dsp holds a copy of all of them, replaced as one set
+after every configuration write, after presetn releases and after rst_dsp_n
+releases. A copy reaches clk_dsp within 16 pclk cycles of the write
+completing, and sets taken by the lanes after that use it. A set takes
+CTRL.ADAPT_EN, CTRL.PEN_EN, MU_SHIFT, EPS, SYMBOL.LENGTH, HOP_SEQ and PINC0 to
+PINC3 from the copy held when the lanes take it, and keeps them to its end, so
+a copy that lands while a set is processed acts from the next set taken. The
+other fields act at their own events: GAP_LIMIT when a set begins (Update
+enable), HOP_LINE at a line or frame strobe (Symbols, hops and demodulation),
+THRESH and CTRL.RPT_EN when a report word is written (Position and report
+words), and the line mask once per symbol (Line mask).
 
 A CMD write with CLEAR = 1 requests a tap clear: all 512 words of every tap
-RAM, or with ONE_HOP = 1 the 128 words of hop HOP. The clear waits until the
-set in progress has drained, then takes 512 or 128 clk_dsp cycles.
-STATUS.CLEAR_BUSY is 1 from the accepted write until the clear ends. A clear
-changes only the taps and the count h; the errors, gain, history, integrators
-and pen estimates keep their values. A CMD
-write while a clear is pending or running completes with PSLVERR and has no
-effect. The counters are 32 bits, cleared by rst_dsp_n alone, and saturate at
+RAM, or with ONE_HOP = 1 the 128 words of hop HOP. The clear starts once the
+set in progress has drained, 153 clk_dsp cycles after the lanes took it (281
+at LANES = 2), or at once with the lanes idle. From its start,
+STATUS.CLEAR_BUSY is 1 and new sets are dropped for 529 cycles, or 145 for
+one hop: the clear's 512 or 128 cycles in the partitions and the interface
+registers around them. STATUS.CLEAR_BUSY is 1 from the accepted write until
+the clear ends, and during the clear that follows rst_dsp_n. A clear changes
+only the taps and the count h; the errors, gain, history, integrators and pen
+estimates keep their values. A CMD write while a clear is pending or running
+completes with PSLVERR and has no effect. The counters are 32 bits, cleared
+by rst_dsp_n alone, and saturate at
 2^32 - 1 except SETS, which wraps.
 
 Resets
@@ -558,17 +582,17 @@ least the synchronizer's recovery time ahead of that edge, as from a reset
 controller in the pclk domain. A release inside that window can delay the
 registers, and that access, by one more pclk cycle. An access to clk_dsp state
 ends with PSLVERR until the release of rst_dsp_n has passed both
-synchronizers, at most 2 clk_dsp and 3 pclk cycles after it. While rst_dsp_n is low, and for
-the 512 cycles of the clear that follows, sets are dropped; sets beginning
-during the clear count in DISCARDS. In shift mode, scan_mode holds the
-synchronized resets inactive.
+synchronizers, at most 2 clk_dsp and 3 pclk cycles after it. While rst_dsp_n
+is low, and for 528 clk_dsp cycles after the release has passed the
+synchronizer, sets are dropped; sets beginning during the clear count in
+DISCARDS. In shift mode, scan_mode holds the synchronized resets inactive.
 
 Shift leaves arbitrary values in every register and RAM, the configuration
 registers included. Functional use after shift therefore starts like power-up:
-scan_en and scan_mode fall while clk_dsp, pclk and scan_clk are low, and
-rst_dsp_n, rst_afe_n and presetn are asserted in the same step. After the
-releases and the tap clear, the reports are those of a block that was never
-shifted.
+scan_en and scan_mode fall while clk_dsp, clk_afe, pclk and scan_clk are low
+(clk_afe may be stopped), and rst_dsp_n, rst_afe_n and presetn are asserted
+in the same step. After the releases and the tap clear, the reports are those
+of a block that was never shifted.
 
 Where requests meet
 -------------------
@@ -604,6 +628,18 @@ Where requests meet
        report word is written
      - the order is free, and the report uses the old or the new mask whole,
        never a mix of the two
+   * - configuration copy landing while a set is processed
+     - the set keeps the values of its take; the sets taken after the copy
+       use it
+   * - configuration copy landing in the cycle in which the lanes take a set
+     - the order is free, and the set uses the old or the new copy whole
+   * - THRESH or RPT_EN copy landing after a symbol's last set ends and
+       before its report word is written
+     - the order is free
+   * - line strobe and frame strobe rising within one clk_dsp cycle of each
+       other
+     - the order is free, and the line strobe is counted after the frame
+       strobe or not at all
 
 Partition ports
 ---------------
@@ -638,8 +674,9 @@ every port is registered at the pin on both sides.
    * - ref_x, ref_gx, ref_tap, ref_hop, ref_update_en
      - in
      - 12, 16, 5, 2, 1
-     - values of tap k held for the 4 cycles from ref_start + 4k; taken in the
-       last of them (multicycle 4 for setup, 3 for hold)
+     - values of tap k held for the 4 cycles from ref_start + 4k (8 and 8k at
+       LANES = 2); taken in the last of them (multicycle 4 for setup, 3 for
+       hold)
    * - ref_symbol_end
      - in
      - 1
@@ -655,15 +692,18 @@ every port is registered at the pin on both sides.
    * - cfg_pen_en, cfg_sym_sel
      - in
      - 1, 2
-     - CTRL.PEN_EN and SYMBOL.LENGTH copies
+     - CTRL.PEN_EN and SYMBOL.LENGTH of the set, taken by the top when the
+       lanes take the set; they change before the set's ref_start and hold
+       until the next set's
    * - dem_valid, dem_line, dem_i, dem_q
      - out
      - 1, 4, 24, 24
      - 16 cycles after a symbol end, lines 0 to 15
 
-The top keeps ref_start at least 128 cycles apart, sends no sample between
-smp_set_done and the following ref_start, sends ref_start no earlier than
-the cycle after smp_set_done, and starts no set during a clear. A clear
+The top keeps ref_start at least 128 cycles apart (256 at LANES = 2), sends
+no sample between smp_set_done and the following ref_start, sends ref_start
+no earlier than the cycle after smp_set_done, and starts no set during a
+clear. A clear
 takes 512 or 128 cycles from the cycle after ref_clear, and one of 512 cycles
 follows every release of rst_n. The dem words of a symbol start within 64
 cycles after the last set of the symbol ends.

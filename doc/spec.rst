@@ -49,6 +49,11 @@ capacity is 977 kS/s.
   the position with a sequential divider, slices the downlink bit and writes
   a report word into the report buffers.
 
+The reference history unit takes the configuration that a set uses when the
+lanes take the set, and holds it to the set's end, so a copy that lands while
+a set is processed acts from the next set. The partitions get CTRL.PEN_EN and
+SYMBOL.LENGTH from these registers, through their interface registers.
+
 Updates are suppressed until the reference history holds 17 consecutive
 words after any gap, and in the first set of a new hop, because in both cases
 the stored error or the history does not match the taps that it would update.
@@ -307,12 +312,15 @@ the top's to 0.1% (run r06).
 The multicycle and the error loop are proved by concurrent assertions in the
 RTL, because the testbench sees only the ports and is also run on netlists.
 ``pnc_ref_hist`` asserts that each of the five broadcast values changes only
-on its hold boundary, ``pnc_part_in`` that the capture enable fires only in the
-last cycle of a hold counted from ref_start, and ``pnc_lane`` that every line's
-error reaches its tap 0 update within 5 cycles of its last accumulate. The
-top's interface registers for partition k are clocked from the trunk drop
-that feeds partition k, so paths to them share the long branch and its
-derate.
+on its hold boundary, ``pnc_part_in`` that the capture enable fires only in
+the last cycle of a hold counted from ref_start, and ``pnc_lane`` that every
+line's error reaches its tap 0 update within 5 cycles of its last accumulate.
+The top's clk_dsp registers, the interface registers of all four partitions
+among them, hang on one register tree built by a single clock-tree call, and
+no script assigns a register to a partition's branch. A path between an
+interface register and its partition therefore crosses two branches that share
+only part of the trunk, and the sign-off and the flat timing measure it on the
+tree as built, with the derate on the unshared parts.
 
 Floorplan
 ---------

@@ -14,8 +14,8 @@ sdc = ["constraints/pnc_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/pnc_part.shift.sdc"]
 
-# Every port is registered at the pin on both sides, and the top sees
-# 40% of the period, so the partition takes 60% in and out.
+# Every port is registered at the pin on both sides. The top takes 60% of
+# the period (4.8 ns of input and output delay), and the partition 40%.
 [[timing.port]]
 name = "*"
 modes = ["func"]
