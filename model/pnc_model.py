@@ -87,6 +87,13 @@ COPY_CYCLES = 48
 TAKE_CYCLES = 64
 ARRIVAL_CYCLES = 3 * 128
 
+# STEP TIMING
+# CTRL and SYMBOL written while a case plays apply from the first set taken after the copy lands. The take
+# follows line 15 through the FIFOs and set assembly, so it is allowed TAKE_SPREAD cycles past TAKE_CYCLES,
+# and a step whose landing window meets that span has no single outcome.
+STEP_ADDRESSES = (ADDR_CTRL, ADDR_SYMBOL)
+TAKE_SPREAD = 16
+
 
 # INTEGER HELPERS
 def clamp(value, low, high):
@@ -478,6 +485,7 @@ class Canceller:
             "hop": hop,
             "phase": phase,
             "update": update,
+            "symbol_shift": config.symbol_shift,
             "residuals": residuals,
             "errors": errors,
             "symbol_end": False,
@@ -562,6 +570,21 @@ def symbol_masks(writes, late_writes, times, index):
     return masks
 
 
+# STEPS DURING A CASE
+# Steps are writes of CTRL or SYMBOL in the same form as the mask writes.
+def apply_steps(config, pending, take, index):
+    """Apply the steps that have landed before the take of set index, and keep the rest pending."""
+    kept = []
+    for cycle, address, data in pending:
+        if cycle + COPY_CYCLES < take:
+            config.write(address, data)
+        elif cycle < take + TAKE_SPREAD:
+            raise ValueError(f"set {index}: a write of 0x{address:03X} at cycle {cycle} may land at the take")
+        else:
+            kept.append((cycle, address, data))
+    return kept
+
+
 def run_choices(writes, sets, flags, spacing, afe_cycles=4, late_writes=()):
     """Run a case: sets are (samples of lines 0 to 63, reference word), flags one word per set.
 
@@ -573,12 +596,15 @@ def run_choices(writes, sets, flags, spacing, afe_cycles=4, late_writes=()):
     if spacing * afe_cycles < SET_CYCLES:
         raise ValueError("sets offered faster than the lanes take them: overruns are not modelled")
     for _, _, address, _ in late_writes:
-        if address not in ADDR_LINE_MASK:
-            raise ValueError(f"only the line mask is written during a case, not 0x{address:03X}")
+        if address not in ADDR_LINE_MASK and address not in STEP_ADDRESSES:
+            raise ValueError(f"only the line mask, CTRL and SYMBOL are written during a case, not 0x{address:03X}")
+    mask_writes = [write for write in late_writes if write[2] in ADDR_LINE_MASK]
     config = Config(writes)
     block = Canceller(config)
     trace = []
     times = delivery_times(flags, spacing, afe_cycles)
+    steps = sorted((times[set_index] + delay, address, data)
+                   for set_index, delay, address, data in late_writes if address in STEP_ADDRESSES)
     for index, ((samples, reference_word), set_flags) in enumerate(zip(sets, flags)):
         time = times[index]
 
@@ -613,9 +639,10 @@ def run_choices(writes, sets, flags, spacing, afe_cycles=4, late_writes=()):
             if abs(interval - config.gap_limit) <= 8:
                 raise ValueError(f"set {index}: interval {interval} too close to GAP_LIMIT")
         block.begin(time)
+        steps = apply_steps(config, steps, time + TAKE_CYCLES, index)
         masks = None
-        if late_writes and (block.processed + 1) % (1 << config.symbol_shift) == 0:
-            masks = symbol_masks(writes, late_writes, times, index)
+        if mask_writes and (block.processed + 1) % (1 << config.symbol_shift) == 0:
+            masks = symbol_masks(writes, mask_writes, times, index)
         record = block.process(samples, reference_word, index, masks)
         record["lost"] = False
         trace.append(record)
@@ -650,13 +677,15 @@ def load_case(folder):
     return writes, sets, flags, spacing
 
 
-# masks.hex: the number of writes, then set, delay, address and data of each
+# masks.hex and steps.hex: the number of writes, then set, delay, address and data of each
 def load_late_writes(folder):
-    path = f"{folder}/masks.hex"
-    if not os.path.exists(path):
-        return []
-    words = read_hex(path)
-    return [tuple(words[1 + 4 * index:5 + 4 * index]) for index in range(words[0])]
+    writes = []
+    for name in ("masks.hex", "steps.hex"):
+        path = f"{folder}/{name}"
+        if os.path.exists(path):
+            words = read_hex(path)
+            writes += [tuple(words[1 + 4 * index:5 + 4 * index]) for index in range(words[0])]
+    return writes
 
 
 def main(arguments):

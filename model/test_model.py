@@ -284,6 +284,39 @@ def test_mask_choices_in_run():
     raise AssertionError("a write other than the mask was taken during a case")
 
 
+# CONFIGURATION STEPS
+def step_errors(delay):
+    # Line 0 of set n at 128 n and its take at 128 n + 64. PINC0 = 0 keeps cos at 511, so the first
+    # symbol of d = 100 gives est_i = 199 and p = 199: e is -99 with PEN_EN and 100 without.
+    sets = [([100] * 64, 0)] * 80
+    steps = [(70, delay, model.ADDR_CTRL, 0x5)]
+    _, _, trace = model.run([(model.ADDR_PINC[0], 0)], sets, [0] * 80, 32, late_writes=steps)
+    return [record["errors"][0] for record in trace[69:73]]
+
+
+def test_step_timing():
+    assert step_errors(15) == [-99, 100, 100, 100]
+    for delay in (80, 94, 143):
+        assert step_errors(delay) == [-99, -99, 100, 100], delay
+    for delay in (16, 79, 144):
+        try:
+            step_errors(delay)
+        except ValueError:
+            continue
+        raise AssertionError(f"a write {delay} cycles after line 0 may land at a take and was accepted")
+
+
+def test_symbol_step():
+    # SYMBOL = 1 lands in the last set of symbol 1, which is still divided by 2^6; the next symbol has
+    # 128 sets. I = 100 x 511 a set gives dem_i = 51100 for every symbol.
+    sets = [([100] * 64, 0)] * 256
+    steps = [(127, 94, model.ADDR_SYMBOL, 1)]
+    _, _, trace = model.run([(model.ADDR_PINC[0], 0)], sets, [0] * 256, 32, late_writes=steps)
+    ends = [record for record in trace if record["symbol_end"]]
+    assert [record["index"] for record in ends] == [63, 127, 255]
+    assert [record["report"]["dem_i"][0] for record in ends] == [51100] * 3
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
