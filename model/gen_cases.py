@@ -24,6 +24,11 @@ STUCK_PHASE = 1.1
 # Mask writes stepped across a symbol's line arrival: clk_dsp cycles after line 0 of the symbol's last set
 MASK_STEPS = 8
 MASK_STEP_START = 208
+
+# CTRL and SYMBOL writes 30 to 58 cycles after the take of their set, in clk_dsp cycles after its line 0
+STEP_DELAYS = tuple(range(model.TAKE_CYCLES + 30, model.TAKE_CYCLES + 59, 4))
+STEP_PEN = 1500.0
+
 CHECK = "--check" in sys.argv[1:]
 
 # Carrier steps whose table angle moves by an odd number every set, so that
@@ -88,23 +93,25 @@ def set_times(flags, spacing):
 
 
 # CARRIER SEEN BY THE PEN
-def pen_schedule(writes, flags, spacing):
+def pen_schedule(writes, flags, spacing, late_writes=()):
     """Hop, carrier phase and symbol of every delivered set, from a run on silent inputs.
 
-    Symbols are numbered in delivery order, so the count goes on after a reset.
+    Symbols are numbered in delivery order, so the count goes on after a reset. A symbol is known by
+    its length and its number at that length, since SYMBOL may change while a case plays.
     """
     silent = [([0] * model.LINES, 0)] * len(flags)
-    _, _, trace = model.run(writes, silent, flags, spacing)
+    _, _, trace = model.run(writes, silent, flags, spacing, late_writes=late_writes)
     config = model.Config(writes)
     schedule = []
-    hop, phase, symbol, current = 0, 0, 0, 0
+    hop, phase, symbol, current = 0, 0, 0, (config.symbol_shift, 0)
     for record in trace:
         if record["lost"]:
             phase = (phase + config.pinc(hop)) & 0xFFFF
         else:
             hop = record["hop"]
             phase = record["phase"]
-            number = record["count"] >> config.symbol_shift
+            shift = record["symbol_shift"]
+            number = (shift, record["count"] >> shift)
             if number != current:
                 symbol += 1
                 current = number
@@ -245,6 +252,13 @@ def hex_lines(words, digits):
     return "".join(f"{word:0{digits}x}\n" for word in words)
 
 
+def write_words(writes):
+    words = [len(writes)]
+    for write in writes:
+        words += list(write)
+    return words
+
+
 def case_files(writes, spacing, sets, flags, stream, registers, late_writes=(), alternates=None):
     meta = [len(sets), len(stream), spacing, len(writes)]
     for address, data in writes:
@@ -260,12 +274,13 @@ def case_files(writes, spacing, sets, flags, stream, registers, late_writes=(), 
         "expect.hex": hex_lines(stream, 8),
         "regs.hex": hex_lines([registers[key] for key in model.REGISTER_ORDER], 8),
     }
-    if late_writes:
-        words = [len(late_writes)]
-        for write in late_writes:
-            words += list(write)
-        files["masks.hex"] = hex_lines(words, 8)
+    mask_writes = [write for write in late_writes if write[2] in model.ADDR_LINE_MASK]
+    steps = [write for write in late_writes if write[2] in model.STEP_ADDRESSES]
+    if mask_writes:
+        files["masks.hex"] = hex_lines(write_words(mask_writes), 8)
         files["either.hex"] = hex_lines(alternates, 8)
+    if steps:
+        files["steps.hex"] = hex_lines(write_words(steps), 8)
     return files
 
 
@@ -327,7 +342,7 @@ def flag_list(count, marks):
 def build(name, seed, count, spacing, writes, marks, pen_amplitude, pen_track, signals=make_signals,
           late_writes=(), **options):
     flags = flag_list(count, marks)
-    schedule = pen_schedule(writes, flags, spacing)
+    schedule = pen_schedule(writes, flags, spacing, late_writes)
     positions = [pen_track(index, symbol) for index, (_, _, symbol) in enumerate(schedule)]
     sets, pens, bits = signals(seed, flags, spacing, schedule, pen_amplitude, positions, **options)
     stream, alternates, registers, trace = model.run_choices(writes, sets, flags, spacing, late_writes=late_writes)
@@ -484,6 +499,30 @@ def main():
     reports = [record["report"]["words"] for record in trace if record.get("symbol_end")]
     choices = [index for index, words in enumerate(reports) if len(set(words)) > 1]
     assert choices == list(range(4, 4 + MASK_STEPS)), choices
+
+    # CONFIGURATION STEPS
+    # SYMBOL goes from 64 to 128 sets in the last set of symbol 1 and back in the last set of symbol 2.
+    # A clk_dsp reset follows, and then CTRL switches PEN_EN off and on every fourth set over symbols
+    # 1 and 2, with a strong pen whose estimate makes every switch count. Each write starts 30 to 58
+    # cycles after the take of its set, so it lands inside that set and applies from the next one.
+    restart = 256
+    steps = [(127, STEP_DELAYS[0], model.ADDR_SYMBOL, 1), (255, STEP_DELAYS[2], model.ADDR_SYMBOL, 0)]
+    for step, index in enumerate(range(restart + 66, restart + 194, 4)):
+        steps.append((index, STEP_DELAYS[step % len(STEP_DELAYS)], model.ADDR_CTRL, 0x5 if step % 2 == 0 else 0x7))
+    writes = [(model.ADDR_MU_SHIFT, 3)]
+    marks = [(restart, model.FLAG_RST_DSP_BEFORE)]
+    stream, _, trace, _ = build(
+        "cfgstep", 19, restart + 256, 32, writes, marks,
+        steady(STEP_PEN), placed(37.0, 37.0, 37.0, 21.0), late_writes=steps)
+    ends = [record["index"] for record in trace if record.get("symbol_end")]
+    assert ends == [63, 127, 255, 319, 383, 447, 511], ends
+
+    # The same writes applied to the set in progress must change a report of each part.
+    _, sets, flags, _ = model.load_case(os.path.join(CASES_DIR, "cfgstep"))
+    early = [(index, 0, address, data) for index, _, address, data in steps]
+    moved, _, _ = model.run(writes, sets, flags, 32, late_writes=early)
+    differ = [index for index, (word, other) in enumerate(zip(stream, moved)) if word != other]
+    assert 1 in differ and 4 in differ, differ
 
 
 if __name__ == "__main__":
