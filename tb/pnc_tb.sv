@@ -48,7 +48,7 @@ module pnc_tb;
   localparam int MAX_META = 256;
   localparam int MAX_ERRORS_SHOWN = 20;
   localparam int BUFFER_WORDS = 256;
-  localparam int MAX_MASK_WRITES = 64;
+  localparam int MAX_CASE_WRITES = 64;
 
   // CLOCKS
   // Every delay in the bench is a constant, which lets the simulator leave
@@ -156,10 +156,10 @@ module pnc_tb;
   int spacing = 32;
   int setting_count = 0;
 
-  // MASK WRITES DURING A CASE
-  logic [31:0] mask_writes [1 + 4 * MAX_MASK_WRITES];  // count, then set, delay, address, data
+  // WRITES DURING A CASE
+  logic [31:0] case_writes [1 + 4 * MAX_CASE_WRITES];  // count, then set, delay, address, data
   logic [31:0] either_words [MAX_WORDS];            // word accepted instead, where the mask is open
-  int mask_write_count = 0;
+  int case_write_count = 0;
 
   // DELIVERY POSITION
   int current_set = -1;
@@ -847,8 +847,8 @@ module pnc_tb;
         drive_line(n, c, set_flags[FLAG_BAD_ORDER]);
       else
         drive_idle();
-      if (c == 0 && mask_write_count > 0)
-        start_mask_writes(n);
+      if (c == 0 && case_write_count > 0)
+        start_case_writes(n);
       if (c == 4 && set_flags[FLAG_LINE])
         fork pulse_line(); join_none
       if (c == 8 && set_flags[FLAG_FRAME])
@@ -871,22 +871,28 @@ module pnc_tb;
       expected_sets++;
   endtask
 
-  // MASK WRITES
+  // WRITES DURING A CASE
   // A write listed for set n starts its delay on the falling edge that drives line 0 of the set.
-  task automatic mask_write_after(input int delay, input logic [11:0] addr, input logic [31:0] data);
+  task automatic case_write_after(input int delay, input logic [11:0] addr, input logic [31:0] data);
     dsp_wait(delay);
     apb_write(addr, data);
   endtask
 
-  task automatic start_mask_writes(input int n);
-    for (int i = 0; i < mask_write_count; i++)
-      if (mask_writes[1 + 4 * i] == 32'(n))
+  task automatic start_case_writes(input int n);
+    for (int i = 0; i < case_write_count; i++)
+      if (case_writes[1 + 4 * i] == 32'(n))
         fork
-          automatic int delay = int'(mask_writes[2 + 4 * i]);
-          automatic logic [11:0] addr = mask_writes[3 + 4 * i][11:0];
-          automatic logic [31:0] data = mask_writes[4 + 4 * i];
-          mask_write_after(delay, addr, data);
+          automatic int delay = int'(case_writes[2 + 4 * i]);
+          automatic logic [11:0] addr = case_writes[3 + 4 * i][11:0];
+          automatic logic [31:0] data = case_writes[4 + 4 * i];
+          case_write_after(delay, addr, data);
         join_none
+  endtask
+
+  task automatic load_case_writes(input string file_name);
+    foreach (case_writes[i]) case_writes[i] = 32'h0;
+    $readmemh({case_root(), case_name, "/", file_name}, case_writes);
+    case_write_count = case_writes[0];
   endtask
 
   // Sets at a spacing of 16 leave no idle cycle, so the buses are idled
@@ -991,15 +997,11 @@ module pnc_tb;
   endtask
 
   task automatic load_mask_writes();
-    string dir;
-    dir = {case_root(), case_name, "/"};
-    foreach (mask_writes[i]) mask_writes[i] = 32'h0;
+    load_case_writes("masks.hex");
     foreach (either_words[i]) either_words[i] = 32'hFFFF_FFFF;
-    $readmemh({dir, "masks.hex"}, mask_writes);
-    $readmemh({dir, "either.hex"}, either_words);
-    mask_write_count = mask_writes[0];
-    if (mask_write_count == 0 || mask_write_count > MAX_MASK_WRITES)
-      mask_error($sformatf("case %s: %0d mask writes", case_name, mask_write_count));
+    $readmemh({case_root(), case_name, "/either.hex"}, either_words);
+    if (case_write_count == 0 || case_write_count > MAX_CASE_WRITES)
+      mask_error($sformatf("case %s: %0d mask writes", case_name, case_write_count));
   endtask
 
   task automatic check_mask_words();
@@ -1047,9 +1049,50 @@ module pnc_tb;
     start_up(1'b1);
     play(0, set_count, spacing, 32'hFFFF_FFFF);
     finish_case();
-    mask_write_count = 0;
+    case_write_count = 0;
     check_mask_words();
     check_regs();
+  endtask
+
+  // CONFIGURATION STEP CASES
+  // The case writes CTRL and SYMBOL while it plays, each write 30 to 58 cycles after the lanes take a
+  // set, so that its copy lands inside that set. A set keeps the values held at its take, so every
+  // report has one expected word. Both registers must read back their last written value.
+  task automatic run_step_case(input string name);
+    logic [31:0] last_ctrl;
+    logic [31:0] last_symbol;
+    load_case(name);
+    if (set_count == 0)
+      return;
+    load_case_writes("steps.hex");
+    if (case_write_count == 0 || case_write_count > MAX_CASE_WRITES)
+      error($sformatf("case %s: %0d configuration steps", case_name, case_write_count));
+    last_ctrl = config_reset(0);
+    last_symbol = config_reset(3);
+    for (int i = 0; i < setting_count; i++) begin
+      if (meta[4 + 2 * i][11:0] == ADDR_CTRL)
+        last_ctrl = meta[5 + 2 * i];
+      if (meta[4 + 2 * i][11:0] == ADDR_SYMBOL)
+        last_symbol = meta[5 + 2 * i];
+    end
+    for (int i = 0; i < case_write_count && i < MAX_CASE_WRITES; i++) begin
+      if (case_writes[3 + 4 * i][11:0] == ADDR_CTRL)
+        last_ctrl = case_writes[4 + 4 * i];
+      if (case_writes[3 + 4 * i][11:0] == ADDR_SYMBOL)
+        last_symbol = case_writes[4 + 4 * i];
+    end
+
+    word_count = 0;
+    expected_sets = 0;
+    ready_mode = 1;
+    start_up(1'b1);
+    play(0, set_count, spacing, 32'hFFFF_FFFF);
+    finish_case();
+    case_write_count = 0;
+    check_all_words();
+    check_regs();
+    expect_reg(ADDR_CTRL, last_ctrl & config_mask(0), "CTRL after the steps");
+    expect_reg(ADDR_SYMBOL, last_symbol & config_mask(3), "SYMBOL after the steps");
   endtask
 
   // RUN: WORKLOAD
@@ -1628,7 +1671,8 @@ module pnc_tb;
   // RUN: CONFIGURATION RESET
   // The first report of the workload case depends on no setting that differs
   // from the reset values (HOP_SEQ first acts at set 192). A frame strobe at
-  // set 67 releases it.
+  // set 67 releases it. The configuration step case follows from a fresh
+  // start, because the sign-off's bench has no room for a run of its own.
   task automatic run_cfgreset();
     logic [31:0] data;
     bit slverr, aborted;
@@ -1701,6 +1745,9 @@ module pnc_tb;
     check_words((word_count < report_count) ? word_count : report_count);
     if (word_count > 0 && !word_last[0])
       error("the word after presetn has no rpt_last");
+
+    // STEPS WHILE SETS PLAY
+    run_step_case("cfgstep");
 
     check_scan_clock();
   endtask
@@ -1943,10 +1990,11 @@ module pnc_tb;
     start_clocks(afe_phase, pclk_phase);
 
     // WATCHDOG
-    // The overrun and rstmid runs end with a line-mask case of about 900 us.
+    // The overrun and rstmid runs end with a line-mask case of about 900 us,
+    // and cfgreset with the configuration step case, which takes about 610 us.
     if (overfull_run)
       watchdog_us = int'(2400.0 * period_ns) + 1;
-    else if (test_name == "overrun" || test_name == "rstmid")
+    else if (test_name == "overrun" || test_name == "rstmid" || test_name == "cfgreset")
       watchdog_us = int'(300.0 * period_ns) + 1;
     else
       watchdog_us = int'(100.0 * period_ns) + 1;
@@ -1970,6 +2018,7 @@ module pnc_tb;
       "strobe3": run_strobe3();
       "shiftfunc": run_shiftfunc();
       "presetnwin": run_presetnwin();
+      "cfgstep": run_step_case("cfgstep");
       default: error($sformatf("unknown run %s", test_name));
     endcase
 
