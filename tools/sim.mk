@@ -2,7 +2,7 @@ SIM_DIR ?= build/sim
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 8
 SIM_THREADS ?= 1
-SIM_RUNS := workload hop resets clear symbol overrun stall afestop rstmid rstmin cfgreset stress strobe3 shiftfunc presetnwin
+SIM_RUNS := workload hop resets clear symbol overrun stall afestop rstmid rstmin cfgreset stress strobe3 shiftfunc presetnwin cfgstep
 
 # The top's stall run also fills one buffer past 256 words (about 17 ms simulated)
 SIM_ARGS_stall := +overfull
