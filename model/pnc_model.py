@@ -600,6 +600,10 @@ def run_choices(writes, sets, flags, spacing, afe_cycles=4, late_writes=()):
             raise ValueError(f"only the line mask, CTRL and SYMBOL are written during a case, not 0x{address:03X}")
     mask_writes = [write for write in late_writes if write[2] in ADDR_LINE_MASK]
     config = Config(writes)
+    # RPT_EN acts when a report word is written, not at a take, so a step leaves it as it is.
+    for _, _, address, data in late_writes:
+        if address == ADDR_CTRL and (data >> 2) & 1 != config.rpt_en:
+            raise ValueError("a write of CTRL while a case plays changes RPT_EN")
     block = Canceller(config)
     trace = []
     times = delivery_times(flags, spacing, afe_cycles)

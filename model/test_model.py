@@ -304,6 +304,11 @@ def test_step_timing():
         except ValueError:
             continue
         raise AssertionError(f"a write {delay} cycles after line 0 may land at a take and was accepted")
+    try:
+        model.run([], [([0] * 64, 0)] * 80, [0] * 80, 32, late_writes=[(70, 94, model.ADDR_CTRL, 0x3)])
+    except ValueError:
+        return
+    raise AssertionError("a step that clears RPT_EN was accepted")
 
 
 def test_symbol_step():
