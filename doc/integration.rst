@@ -512,11 +512,11 @@ The block has 21 chains (the scan stage's report
    * - 17
      - top
      - pclk
-     - 362
+     - 490
    * - 18, 19, 20
      - top
      - clk_dsp
-     - 1,217, 1,218, 1,218
+     - 1,283 each
 
 In shift mode scan_mode and scan_en are held at 1, every flop shifts on
 scan_clk (20 ns) through the clock mux at its root, and the synchronized
