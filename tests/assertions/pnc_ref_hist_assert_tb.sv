@@ -38,6 +38,7 @@ module pnc_ref_hist_assert_tb;
     .fill_full      (fill_full),
     .clear_block    (),
     .cfg_adapt_en   (1'b1),
+    .cfg_pen_en     (1'b1),
     .cfg_mu_shift   (4'd3),
     .cfg_eps        (24'd1000),
     .cfg_gap_limit  (12'd400),
@@ -69,7 +70,9 @@ module pnc_ref_hist_assert_tb;
     .ref_clear_sel  (),
     .car_cos        (car_cos),
     .car_sin        (car_sin),
-    .sym_hop        ()
+    .sym_hop        (),
+    .set_pen_en     (),
+    .set_sym_sel    ()
   );
 
   // SET ASSEMBLY
