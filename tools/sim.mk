@@ -148,14 +148,14 @@ ASSERT_CASES := \
   capture_in_every_hold:pnc_part_in:255 \
   start_after_full_set:pnc_part_in:258 \
   no_sample_collision:pnc_part_in:261 \
-  ref_x_hold:pnc_ref_hist:423 \
-  ref_gx_hold:pnc_ref_hist:424 \
-  ref_tap_hold:pnc_ref_hist:425 \
-  ref_hop_hold:pnc_ref_hist:426 \
-  ref_update_en_hold:pnc_ref_hist:427 \
-  car_cos_at_start:pnc_ref_hist:429 \
-  car_sin_at_start:pnc_ref_hist:430 \
-  divider_idle_at_take:pnc_ref_hist:431 \
+  ref_x_hold:pnc_ref_hist:447 \
+  ref_gx_hold:pnc_ref_hist:448 \
+  ref_tap_hold:pnc_ref_hist:449 \
+  ref_hop_hold:pnc_ref_hist:450 \
+  ref_update_en_hold:pnc_ref_hist:451 \
+  car_cos_at_start:pnc_ref_hist:453 \
+  car_sin_at_start:pnc_ref_hist:454 \
+  divider_idle_at_take:pnc_ref_hist:455 \
   begin_while_full:pnc_set_ctrl:227 \
   clear_after_drain:pnc_set_ctrl:230 \
   tap_order:pnc_tap_seq:217 \
