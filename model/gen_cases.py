@@ -28,6 +28,8 @@ MASK_STEP_START = 208
 # CTRL and SYMBOL writes 30 to 58 cycles after the take of their set, in clk_dsp cycles after its line 0
 STEP_DELAYS = tuple(range(model.TAKE_CYCLES + 30, model.TAKE_CYCLES + 59, 4))
 STEP_PEN = 1500.0
+# Every bit unlike PINC2's reset value 0x3000, at nearly its carrier frequency with the phase running backwards
+STEP_PINC2 = 0xCFFF
 
 CHECK = "--check" in sys.argv[1:]
 
@@ -505,17 +507,21 @@ def main():
     # A clk_dsp reset follows, and then CTRL switches PEN_EN off and on every fourth set over symbols
     # 1 and 2, with a strong pen whose estimate makes every switch count. Each write starts 30 to 58
     # cycles after the take of its set, so it lands inside that set and applies from the next one.
+    # A frame strobe in symbol 0 moves symbols 1 and 2 to hop 2, whose carrier then shows every bit of
+    # PINC2. The clk_dsp reset brings the hop back to 0, so the case ends there.
     restart = 256
     steps = [(127, STEP_DELAYS[0], model.ADDR_SYMBOL, 1), (255, STEP_DELAYS[2], model.ADDR_SYMBOL, 0)]
     for step, index in enumerate(range(restart + 66, restart + 194, 4)):
         steps.append((index, STEP_DELAYS[step % len(STEP_DELAYS)], model.ADDR_CTRL, 0x5 if step % 2 == 0 else 0x7))
-    writes = [(model.ADDR_MU_SHIFT, 3)]
-    marks = [(restart, model.FLAG_RST_DSP_BEFORE)]
+    writes = [(model.ADDR_MU_SHIFT, 3), (model.ADDR_HOP_SEQ, 0xD8), (model.ADDR_PINC[2], STEP_PINC2)]
+    marks = [(32, frame), (restart, model.FLAG_RST_DSP_BEFORE)]
     stream, _, trace, _ = build(
         "cfgstep", 19, restart + 256, 32, writes, marks,
         steady(STEP_PEN), placed(37.0, 37.0, 37.0, 21.0), late_writes=steps)
     ends = [record["index"] for record in trace if record.get("symbol_end")]
     assert ends == [63, 127, 255, 319, 383, 447, 511], ends
+    hops = [record["hop"] for record in trace if record.get("symbol_end")]
+    assert hops == [0, 2, 2, 0, 0, 0, 0], hops
 
     # The same writes applied to the set in progress must change a report of each part.
     _, sets, flags, _ = model.load_case(os.path.join(CASES_DIR, "cfgstep"))
@@ -523,6 +529,13 @@ def main():
     moved, _, _ = model.run(writes, sets, flags, 32, late_writes=early)
     differ = [index for index, (word, other) in enumerate(zip(stream, moved)) if word != other]
     assert 1 in differ and 4 in differ, differ
+
+    # A PINC2 copy with any one bit left at its reset value must change a report of hop 2.
+    assert STEP_PINC2 ^ model.REGISTER_RESET[model.ADDR_PINC[2]] == 0xFFFF
+    for bit in range(16):
+        stuck = [(address, data ^ (1 << bit) if address == model.ADDR_PINC[2] else data) for address, data in writes]
+        moved, _, _ = model.run(stuck, sets, flags, 32, late_writes=steps)
+        assert moved[1:3] != stream[1:3], f"PINC2 bit {bit}"
 
 
 if __name__ == "__main__":
