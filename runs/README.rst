@@ -351,6 +351,26 @@ counts need a routed database and are empty until a level routes.
      - 0
      - 0
      - partition 452,275; top 557,940
+   * - r23 configuration at the take, first whole run
+     - f18f81b
+     - pnc_part, pnc_top
+     - make signoff: SIGNOFF OPEN at both levels (die-area goals pending); a new top mutant survives (PINC2 bit 11)
+     - partition as r22; top +0.699 (sign-off +0.595)
+     - 0
+     - top +0.094 (sign-off +0.085)
+     - 0
+     - 0
+     - partition 452,275; top 563,799
+   * - r23 configuration at the take
+     - 201f672
+     - pnc_part, pnc_top
+     - cfgstep catches the survivor; SIGNOFF OPEN at both levels (die-area goals, levels); every own check passes
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - partition 452,275; top 563,799
 
 The bench's mutant and coverage figures are in r05, and the random-start diagnosis
 and the register names of pnc_pos are in r10. r14 records the function checks
@@ -362,4 +382,5 @@ matched them within the record check's 2%, and r21 wrote them again
 unchanged together with the ECO top's rows (pnc_top_line_mask). r22 wrote release 1.3's
 first-pass figures over the rows of pnc_part and pnc_top (its first whole run for
 the partition, the final top's run for the top); the released levels' figures
-stay in the history of the file at r21.
+stay in the history of the file at r21. r23 wrote the present top's figures over
+pnc_top's rows; the partition's came out unchanged.

@@ -14,20 +14,20 @@ pnc_part,synth_cells,18689
 pnc_part,timed_endpoints,19834
 pnc_part,wire_length_um,1.72533e+06
 pnc_top,bench_sample_interval_cycles,128
-pnc_top,cell_area_um2,557939
+pnc_top,cell_area_um2,563799
 pnc_top,core_area_um2,6.53083e+06
 pnc_top,die_area_um2,6.56669e+06
 pnc_top,excepted_endpoints,2712
 pnc_top,exceptions,20
-pnc_top,hold_slack_ns,0.074319
+pnc_top,hold_slack_ns,0.085201
 pnc_top,max_delays_ns,8
 pnc_top,multicycles,7
 pnc_top,period_ns,8
-pnc_top,power_mw,249.848
-pnc_top,setup_slack_ns,0.423109
-pnc_top,synth_cells,23474
-pnc_top,timed_endpoints,24732
-pnc_top,wire_length_um,2.01777e+06
+pnc_top,power_mw,249.778
+pnc_top,setup_slack_ns,0.59541
+pnc_top,synth_cells,23809
+pnc_top,timed_endpoints,25072
+pnc_top,wire_length_um,2.06443e+06
 pnc_top_line_mask,bench_sample_interval_cycles,128
 pnc_top_line_mask,cell_area_um2,542598
 pnc_top_line_mask,core_area_um2,6.37177e+06
