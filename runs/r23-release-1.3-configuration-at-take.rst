@@ -148,6 +148,9 @@ check at both levels; both levels' final netlists are equivalent to the
 RTL. ``make check-floorplan-broken`` and ``check-assertions-broken`` fail
 as they must.
 
+CI (``.ci/run`` from a clean clone with an empty HOME) at b10cd9b, the
+README commit after this record: 14 passed, 0 failed, in 1,149 s.
+
 Not run: ``signoff run --release``, the stricter antenna deck, the
 random-start bench runs other than cfgstep's, and the netlists under the
 directed runs.

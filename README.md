@@ -85,7 +85,9 @@ fails on the RTL before the repair and passes after it, and is played by the
 sign-off's bench at the end of +test=cfgreset. The floorplan check fails a
 placed layout whose scan chains are lost (`make check-floorplan-broken`).
 The repair came as a new layout of the top, not as an ECO, so no ECO script
-or patch is kept for it.
+or patch is kept for it. CI (`.ci/run` from a clean clone with an empty
+HOME) at b10cd9b: 14 passed, 0 failed, in 19 minutes; the later commits
+change text only.
 
 Open, each with its figure:
 
