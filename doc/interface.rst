@@ -638,8 +638,8 @@ Where requests meet
      - the order is free
    * - line strobe and frame strobe rising within one clk_dsp cycle of each
        other
-     - the order is free, and the line strobe is counted after the frame
-       strobe or not at all
+     - the order is free: the line strobe counts toward the frame before,
+       toward the new frame, or not at all
 
 Partition ports
 ---------------
