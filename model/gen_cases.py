@@ -36,6 +36,8 @@ CHECK = "--check" in sys.argv[1:]
 # Carrier steps whose table angle moves by an odd number every set, so that
 # 64 sets of one hop address every entry of the quarter table.
 ODD_STEPS = (0x2100, 0x2900, 0x3100, 0x3700)
+# PINC2 bits that the hop case must show stuck at 0
+PINC2_HIGH_BITS = (12, 13)
 
 # Saturation case: full-scale pen square wave, and a reference pattern with
 # period 16 whose power is 65538. With EPS = 0 and MU_SHIFT = 1 that gives
@@ -411,15 +413,25 @@ def main():
     assert power[-1] < power[0] / 4, "the canceller did not adapt"
     assert [record["hop"] for record in trace if record["symbol_end"]] == [0, 0, 0, 1, 1, 0, 0]
 
+    hop_writes = ([(model.ADDR_CTRL, 0x7), (model.ADDR_HOP_SEQ, 0xE4), (model.ADDR_HOP_LINE, 3)]
+                  + [(address, step) for address, step in zip(model.ADDR_PINC, ODD_STEPS)])
     stream, _, trace, _ = build(
-        "hop", 12, 256, 40,
-        [(model.ADDR_CTRL, 0x7), (model.ADDR_HOP_SEQ, 0xE4), (model.ADDR_HOP_LINE, 3)]
-        + [(address, step) for address, step in zip(model.ADDR_PINC, ODD_STEPS)],
+        "hop", 12, 256, 40, hop_writes,
         [(20, frame), (22, line), (24, line), (26, line), (28, line),
          (120, frame), (122, line), (130, line), (132, line),
          (200, frame), (202, line), (204, line), (206, line)],
         steady(260.0), stops(63, 16, 31, 40))
     assert [record["hop"] for record in trace if record["symbol_end"]] == [0, 1, 1, 2]
+
+    # PINC2 bits 12 and 13 are 0 in cfgstep, so this case must show either bit stuck at 0: the report of hop 2
+    # changes when the copy loses it.
+    _, sets, flags, _ = model.load_case(os.path.join(CASES_DIR, "hop"))
+    for bit in PINC2_HIGH_BITS:
+        assert ODD_STEPS[2] >> bit & 1, f"hop: PINC2 bit {bit} is not set"
+        stuck = [(address, data & ~(1 << bit) if address == model.ADDR_PINC[2] else data)
+                 for address, data in hop_writes]
+        moved, _, _ = model.run(stuck, sets, flags, 40)
+        assert moved[3] != stream[3], f"hop: PINC2 bit {bit} stuck at 0 leaves the reports unchanged"
 
     # A weak pen in the first two symbols leaves the report sensitive to a
     # small error in the pen estimate of line 5. The pen stays on line 26 from
