@@ -64,7 +64,9 @@ $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),route,flow/route.t
 $(foreach level,pnc_part pnc_top,$(eval $(call stage,$(level),eco,flow/eco.tcl flow/parasitics.tcl flow/hold_cells.tcl,$(BUILD)/$(level)/layout/route.odb)))
 
 # Clock offsets and slack of the built tree at the fast corner
-$(BUILD)/%/reports/cts_offsets_fast.rpt: $(BUILD)/%/layout/cts.odb flow/offsets.tcl flow/clock_offsets.tcl
+$(BUILD)/%/stamps/offsets_fast.sum: $(BUILD)/%/layout/cts.odb flow/offsets.tcl flow/clock_offsets.tcl $(FLOW) constraints/%.func.sdc FORCE
+	$(stamp)
+$(BUILD)/%/reports/cts_offsets_fast.rpt: $(BUILD)/%/stamps/offsets_fast.sum
 	$(call pnr,$*,offsets_fast,flow/offsets.tcl,CORNER=fast)
 
 # VIEWS
@@ -85,9 +87,13 @@ $(PART)/views/pnc_part.gds: $(PART)/final/final.gds
 
 # GDS
 KLAYOUT ?= klayout
-$(BUILD)/%/final/final.gds: $(BUILD)/%/layout/eco.odb flow/gds.py
+# Redone when the script, the routed database or, at the top, the partition's GDS changes in content
+$(BUILD)/%/stamps/gds.sum: flow/gds.py $(BUILD)/%/layout/eco.odb FORCE
+	$(stamp)
+$(TOP)/stamps/gds.sum: $(PART)/views/pnc_part.gds
+.PRECIOUS: $(BUILD)/%/stamps/gds.sum $(BUILD)/%/stamps/offsets_fast.sum
+$(BUILD)/%/final/final.gds: $(BUILD)/%/stamps/gds.sum
 	$(KLAYOUT) -zz -r flow/gds.py -rd level=$* > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/gds.log; exit 1; }
-$(TOP)/final/final.gds: $(PART)/views/pnc_part.gds
 
 floorplan-part: $(PART)/layout/floorplan.odb
 floorplan-top: $(TOP)/layout/floorplan.odb
