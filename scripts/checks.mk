@@ -231,3 +231,30 @@ check-spares-broken:
 	  { print }' $(SCAN_PART) $(SCAN_PART) > $(SCAN_DIR)/spares_broken.v
 	! python3 scripts/checks/spares.py --report $(SCAN_DIR)/spares_broken.rpt pnc_part:$(SCAN_DIR)/spares_broken.v > /dev/null
 	grep -E '^FAIL pnc_part: [0-9]+ spares on scan nets' $(SCAN_DIR)/spares_broken.rpt
+
+# STRICTER ANTENNA DECK
+# The kit's antenna deck, edited at run time so that a driver joined only through a higher metal protects no
+# gate, on each level's GDS (the top's with the four partitions in it). It is not part of the sign-off.
+ANTENNA_THREADS_PART ?= 4
+ANTENNA_THREADS_TOP ?= 8
+.PHONY: check-antenna check-antenna-broken
+checks: check-antenna
+
+check-antenna: $(PART)/final/final.gds $(TOP_FINAL)/final.gds
+	@mkdir -p $(CHECKS)/antenna
+	bash scripts/checks/antenna_strict.sh $(PART)/final/final.gds pnc_part $(CHECKS)/antenna/pnc_part \
+	  $(ANTENNA_THREADS_PART) > $(CHECKS)/antenna/pnc_part.out 2>&1 & part=$$!; \
+	bash scripts/checks/antenna_strict.sh $(TOP_FINAL)/final.gds pnc_top $(CHECKS)/antenna/pnc_top \
+	  $(ANTENNA_THREADS_TOP) > $(CHECKS)/antenna/pnc_top.out 2>&1 & top=$$!; \
+	wait $$part; part_rc=$$?; wait $$top; top_rc=$$?; \
+	cat $(CHECKS)/antenna/pnc_part.out $(CHECKS)/antenna/pnc_top.out; \
+	[ $$part_rc -eq 0 ] && [ $$top_rc -eq 0 ]
+
+# The check must fail on one gate whose poly is contacted to a bare 1,000 um Metal1 wire
+check-antenna-broken:
+	@mkdir -p $(CHECKS)/broken/antenna
+	$(KLAYOUT) -zz -r scripts/checks/antenna_bad_gds.py -rd out=$(CHECKS)/broken/antenna/bad_antenna.gds
+	! bash scripts/checks/antenna_strict.sh $(CHECKS)/broken/antenna/bad_antenna.gds bad_antenna \
+	  $(CHECKS)/broken/antenna 2 > /dev/null
+	grep -E '^Ant\.b_Metal1 +1$$' $(CHECKS)/broken/antenna/antenna.rpt
+	grep '^CHECK FAIL' $(CHECKS)/broken/antenna/antenna.rpt

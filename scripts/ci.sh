@@ -33,6 +33,7 @@ functional() {
   step assertions make check-assertions
   step assertions_broken make check-assertions-broken
   step directed make -j 3 sim-strobe3 sim-shiftfunc sim-presetnwin
+  step antenna_broken make check-antenna-broken
   local runs=(
     "function_part pnc_part lock,design,bench,coverage 2"
     "mutants_part pnc_part mutants 5"
