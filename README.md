@@ -54,7 +54,7 @@ its release run r17.
 | clk_dsp setup, slow corner | 8 ns, no negative slack | partition +0.077 ns, top +0.634 ns | partition +0.138 ns, top +0.595 ns | sign-off |
 | hold, slow and fast | no negative slack | partition +0.031 ns, top +0.088 ns | partition +0.089 ns, top +0.085 ns | sign-off |
 | flat timing across the hierarchy | no negative slack | func setup +0.150 ns slow, hold +0.051 ns fast; shift hold +0.002 ns fast | func setup +0.144 ns slow, hold +0.041 ns fast; shift hold +0.114 ns fast | own check |
-| router, antenna, DRC, LVS | none | 0 router and antenna violations; DRC and LVS pass at both levels | 0 router violations; 0 antenna violations; DRC and LVS pass at both levels | flow, sign-off |
+| router, antenna, DRC, LVS | none | 0 router and antenna violations; DRC and LVS pass at both levels; stricter antenna deck 0 (r18) | 0 router violations; 0 antenna violations; DRC and LVS pass at both levels; stricter antenna deck 0 at both levels (r24) | flow, sign-off, own check |
 | tap RAM clock offsets | -1.30 ns slow, -0.55 ns fast, within 0.2 ns (aim 0.1 ns slow) | -1.443 to -1.476 ns slow, -0.594 to -0.615 ns fast | -1.321 to -1.347 ns slow, -0.532 to -0.538 ns fast | own check |
 | report RAM clock offsets | the same | -1.405 to -1.408 ns slow, -0.549 to -0.550 ns fast | -1.243 and -1.244 ns slow, -0.511 ns fast | own check |
 | insertion | 5.1 ns from the port, 2.7 ns from a partition pin | 3.659 ns and 2.316 ns (slow) | 3.474 ns and 2.166 ns (slow) | own check |
@@ -85,7 +85,10 @@ fails on the RTL before the repair and passes after it, and is played by the
 sign-off's bench at the end of +test=cfgreset. The floorplan check fails a
 placed layout whose scan chains are lost (`make check-floorplan-broken`).
 The repair came as a new layout of the top, not as an ECO, so no ECO script
-or patch is kept for it. CI (`.ci/run` from a clean clone with an empty
+or patch is kept for it. The stricter antenna deck, now the own check
+`make check-antenna`, finds no violation in either level's GDS (r24 at
+f6ba916, on r23's layouts), and fails a drawn gate on a bare long wire
+(`make check-antenna-broken`). CI (`.ci/run` from a clean clone with an empty
 HOME) at b10cd9b: 14 passed, 0 failed, in 19 minutes; the later commits
 change text only.
 
@@ -111,8 +114,10 @@ Listed weaknesses:
   of lines 8 to 11, and the model shows the change moving a saturated tap
   only below the 16 bits that the filter reads.
 - The cfgstep case sets every bit of PINC2 away from its reset value, so it
-  cannot show PINC2 bits 12 or 13 stuck at 0; the hop case's PINC2 has them
-  set, but no model run has shown that it sees them.
+  cannot show PINC2 bits 12 or 13 stuck at 0. The hop case (PINC2 = 0x3100)
+  shows either bit stuck at 0 in the model: the case generator's check
+  clears each in turn and sees the report of hop 2 change. No mutant of the
+  RTL was drawn on these bits.
 - The maskstep case's stepped mask writes sit where this RTL was seen to
   switch from the new to the old mask (delay 232 and 240 clk_dsp cycles),
   which the specification does not fix. A design with another latency fails
@@ -139,7 +144,6 @@ Listed weaknesses:
 - Flat timing counts port budgets from the block's mean clock arrival, and
   the top's repair gives its own clk_dsp inputs 0.35 ns of extra hold to meet
   it (r22). Func hold is +0.041 ns at the fast corner.
-- The stricter antenna deck was not run on release 1.3's GDS.
 
 ## Rebuilding the releases
 
@@ -253,10 +257,12 @@ placement, the spare cells, clock trees, routing and GDS, in about 10 minutes;
 `make handoff` collects the routed databases, GDS, LEF, Liberty at three
 corners, netlists, SPEF at three corners and each mode's SDC with the port
 budgets resolved to numbers (`doc/integration.rst`), and `make signoff` runs
-the whole sign-off of both levels, the project's own checks and the
-equivalence runs (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`).
+the whole sign-off of both levels, the project's own checks (among them
+`make check-antenna`, the kit's antenna deck made stricter at run time, on
+each level's GDS, about 17 minutes) and the equivalence runs (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`).
 `make ci` is the test command: it runs the model checks, the assertion
-check, three directed bench runs that the sign-off's bench leaves out,
+check, three directed bench runs that the sign-off's bench leaves out, the
+stricter antenna check on its drawn bad input,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (each
 level's mutants in a run of their own, all four side by side), the flow through routing with the
 route check and the floorplan check, the equivalence runs of both levels,
