@@ -372,7 +372,7 @@ counts need a routed database and are empty until a level routes.
      - 0
      - partition 452,275; top 563,799
    * - r24 stricter antenna deck on release 1.3
-     - f6ba916 (layouts of 201f672)
+     - 96fb3b6 (layouts of 201f672)
      - pnc_part, pnc_top
      - make check-antenna on r23's GDS: 0 violations at both levels
      - 

@@ -11,7 +11,7 @@ as its protection. r18 ran a stricter copy of the kit's deck on release
 run time, checks that each edit took, and fails on any violation and on a
 marker database that is missing, unreadable or lists no antenna rule.
 
-Run: ``make check-antenna`` at commit f6ba916 on the GDS of r23's layouts
+Run: ``make check-antenna`` at commit 96fb3b6 on the GDS of r23's layouts
 (commit 201f672; the build was kept, and the GDS written again came out bit
 for bit the same: pnc_part sha256 51550792..., pnc_top 6ce0867a...).
 KLayout 0.30.8, deep mode, the partition and the top side by side (4 and 8

@@ -87,7 +87,7 @@ placed layout whose scan chains are lost (`make check-floorplan-broken`).
 The repair came as a new layout of the top, not as an ECO, so no ECO script
 or patch is kept for it. The stricter antenna deck, now the own check
 `make check-antenna`, finds no violation in either level's GDS (r24 at
-f6ba916, on r23's layouts), and fails a drawn gate on a bare long wire
+96fb3b6, on r23's layouts), and fails a drawn gate on a bare long wire
 (`make check-antenna-broken`). CI (`.ci/run` from a clean clone with an empty
 HOME) at b10cd9b: 14 passed, 0 failed, in 19 minutes; the later commits
 change text only.
