@@ -168,12 +168,16 @@ $(BUILD)/%/pictures/route.png: $(BUILD)/%/layout/eco.odb flow/picture.tcl
 pictures: $(PICTURES)
 
 # FLOORPLAN CHECK
-check-floorplan: $(PART)/layout/spares.odb $(TOP)/layout/spares.odb
+# Each level after the spare stage, where the utilization targets are judged, and routed
+check-floorplan: $(PART)/layout/spares.odb $(TOP)/layout/spares.odb $(PART)/final/final.gds $(TOP)/final/final.gds
 	@status=0; \
 	for level in pnc_part pnc_top; do \
-	  LEVEL=$$level DEF=$(BUILD)/$$level/layout/spares.def $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl \
-	    > $(BUILD)/$$level/reports/check_floorplan.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|SKIP|CHECK)' $(BUILD)/$$level/reports/check_floorplan.log; \
+	  for def in $(BUILD)/$$level/layout/spares.def $(BUILD)/$$level/final/final.def; do \
+	    log=$(BUILD)/$$level/reports/check_floorplan_$$(basename $$def .def).log; \
+	    LEVEL=$$level DEF=$$def $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl > $$log 2>&1 || status=1; \
+	    echo "$$level $$def"; \
+	    grep -E '^(PASS|FAIL|SKIP|CHECK)' $$log; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -187,10 +191,14 @@ endef
 break_spares = LEVEL=$(1) DEF=$(BUILD)/$(1)/layout/spares.def BREAK=$(2) OUT=$(FLOORPLAN_BROKEN)/$(2).def \
 	$(OPENROAD) -exit -no_splash scripts/checks/break_spares.tcl > $(FLOORPLAN_BROKEN)/break_$(2).log 2>&1
 
+break_final = LEVEL=$(1) DEF=$(BUILD)/$(1)/final/final.def BREAK=$(2) OUT=$(FLOORPLAN_BROKEN)/$(2).def \
+	$(OPENROAD) -exit -no_splash scripts/checks/break_spares.tcl > $(FLOORPLAN_BROKEN)/break_$(2).log 2>&1
+
 # The check must fail on a partition whose first tap RAM has been turned back to R0, on one whose spare group 0
-# stands in a tap RAM's halo or has its flop on a scan chain, on one whose chains are unstitched, and on a top
-# whose spare group 0 stands in a channel
-check-floorplan-broken: $(PART)/layout/spares.odb $(TOP)/layout/spares.odb
+# stands in a tap RAM's halo or has its flop on a scan chain, on one whose chains are unstitched, on a top
+# whose spare group 0 stands in a channel, and on a routed partition with a chain cut at a hold delay cell or
+# with one signal wire on TopMetal1
+check-floorplan-broken: $(PART)/layout/spares.odb $(TOP)/layout/spares.odb $(PART)/final/final.gds
 	@mkdir -p $(FLOORPLAN_BROKEN)
 	sed -E '0,/(RM_IHPSG13_2P_512x32_c2_bm_bist \+ FIXED \( [0-9]+ [0-9]+ \)) FS/s//\1 N/' \
 	  $(PART)/layout/spares.def > $(FLOORPLAN_BROKEN)/ram.def
@@ -204,6 +212,11 @@ check-floorplan-broken: $(PART)/layout/spares.odb $(TOP)/layout/spares.odb
 	grep -E '^FAIL +spare-chains ' $(FLOORPLAN_BROKEN)/unstitched.log
 	$(call break_spares,pnc_top,channel)
 	$(call floorplan_broken,pnc_top,channel,spare-keep-outs|spare-regions)
+	$(call break_final,pnc_part,delaylink)
+	$(call floorplan_broken,pnc_part,delaylink,chain|chains)
+	awk '/^NETS /{nets=1} nets && !done && sub(/\+ ROUTED Metal2 /, "+ ROUTED TopMetal1 "){done=1} {print}' \
+	  $(PART)/final/final.def > $(FLOORPLAN_BROKEN)/above.def
+	$(call floorplan_broken,pnc_part,above,signals-above)
 
 clean-layout:
 	rm -rf $(PART) $(TOP)

@@ -133,8 +133,25 @@ foreach inst $cells {
 set free [expr {[um [$core dx]] * [um [$core dy]] - [union_area [lmap box $keepouts { clip $box }]] / $dbu / $dbu}]
 set util [expr {100.0 * $cell_area / $free}]
 set target [expr {$level eq "pnc_part" ? $part_util_target : $top_util_target}]
-verdict [near $util $target $util_tolerance] utilization \
-  [format "%.1f%% of %.0f um2 (target %.0f%%, cells %.0f um2)" $util $free $target $cell_area]
+# The target holds for the placed layout with its spares. A routed layout also holds the clock tree and the
+# repair buffers, so its figure is given, not judged.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set line [format "%-4s %-22s %s" SKIP utilization [format \
+    "%.1f%% of %.0f um2 routed (cells %.0f um2); the %.0f%% target is judged on the placed layout" \
+    $util $free $cell_area $target]]
+  puts $line
+  lappend report $line
+} else {
+  verdict [near $util $target $util_tolerance] utilization \
+    [format "%.1f%% of %.0f um2 (target %.0f%%, cells %.0f um2)" $util $free $target $cell_area]
+}
 
 # OUTLINE
 set width [um [$die dx]]
@@ -256,11 +273,17 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach layer [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }]] {
-    if {[[$tech findLayer $layer] getRoutingLevel] > $highest} {
+  # Every path, segment and via of the wire names the layer that it reaches
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_RULE $::odb::dbWireDecoder_BTERM $::odb::dbWireDecoder_ITERM]} continue
+    if {[[$decoder getLayer] getRoutingLevel] > $highest} {
       lappend above [$net getName]
+      break
     }
   }
+  odb::delete_dbWireDecoder $decoder
 }
 set grid_layers {}
 foreach name {VDD VSS} {
@@ -325,7 +348,7 @@ if {$level eq "pnc_top"} {
 
 # SCAN CHAINS
 # A chain runs from a scan input through the SCD pins of its flops to a scan output. Repair may have put
-# buffers or inverter pairs into its links.
+# buffers, inverter pairs or hold delay cells into its links.
 set scan_masters [dict values $scan_twins]
 proc scan_loads {net} {
   set found {}
@@ -350,7 +373,7 @@ proc scan_loads {net} {
       if {$master in $::scan_masters && [[$iterm getMTerm] getName] eq "SCD"} {
         lappend found $inst
         set ::inverted $inverted
-      } elseif {[string match "sg13g2_buf_*" $master]} {
+      } elseif {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
         lappend queue [[$inst findITerm X] getNet] $inverted
       } elseif {[string match "sg13g2_inv_*" $master]} {
         lappend queue [[$inst findITerm Y] getNet] [expr {!$inverted}]

@@ -37,7 +37,29 @@ proc move_group {x y} {
 # BREAK=halo stands the group on the top edge of the first tap RAM, in its halo. BREAK=channel stands it in the
 # first hard blockage that covers no macro. BREAK=chain puts the group's flop input D on a scan chain link.
 # BREAK=unstitched takes every scan flop's SCD pin off its net, as a layout that lost its stitching.
+# BREAK=delaylink takes the input of the first hold delay cell that drives an SCD pin off its net, which cuts a
+# chain of a routed layout inside a link.
 switch $::env(BREAK) {
+  delaylink {
+    set cut ""
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm X] getNet]
+      if {$out eq "NULL"} continue
+      foreach load [$out getITerms] {
+        if {[[$load getMTerm] getName] eq "SCD"} {
+          set cut $inst
+          break
+        }
+      }
+      if {$cut ne ""} break
+    }
+    if {$cut eq ""} {
+      error "no hold delay cell drives an SCD pin in $::env(DEF)"
+    }
+    [$cut findITerm A] disconnect
+    puts "took [$cut getName]/A off its net"
+  }
   unstitched {
     set count 0
     foreach inst [$block getInsts] {
