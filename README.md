@@ -83,7 +83,11 @@ takes a set's configuration at its take (r23): the case cfgstep writes
 SYMBOL.LENGTH in the last set of a symbol and toggles CTRL.PEN_EN in mid-set,
 fails on the RTL before the repair and passes after it, and is played by the
 sign-off's bench at the end of +test=cfgreset. The floorplan check fails a
-placed layout whose scan chains are lost (`make check-floorplan-broken`).
+placed layout whose scan chains are lost (`make check-floorplan-broken`), and
+judges each level routed as well as after the spare stage (chains traced
+through hold delay cells, wires above Metal5, spares, halos and keep-outs;
+CHECK PASS on r23's layouts at c4d9561); it fails a routed partition with a
+chain cut at a delay cell or a signal wire on TopMetal1.
 The repair came as a new layout of the top, not as an ECO, so no ECO script
 or patch is kept for it. The stricter antenna deck, now the own check
 `make check-antenna`, finds no violation in either level's GDS (r24 at
@@ -135,9 +139,6 @@ Listed weaknesses:
   that cycle.
 - The workload's activity for the drop and power checks holds no glitches,
   since the netlists run without delays.
-- The floorplan check stops at the first routed net of a DEF, so it judges
-  the layout after the spare stage, not the routed one; the spare census
-  checks the final netlists.
 - The partition's spare grid pitch is 186 um against the plan's 135 to 150
   um; the greatest distance to a group, 230 um, is what the specification
   states.
