@@ -113,7 +113,10 @@ Listed weaknesses:
   read-pointer synchronizer bit, which matters only at 7 or 8 entries. The
   partition's draw leaves a lost reset of one integrator line, which the
   integrator's gate clears through the data path while the reset is held
-  (not proven), and one bit of the tap word's saturation alive (28 of 30).
+  (not proven: two equivalence runs from reset, of the demodulator behind
+  the clk_dsp reset synchronizer against a copy with this mutant, ended
+  without an answer after 18 and 21 minutes; their scratch files were not
+  kept), and one bit of the tap word's saturation alive (28 of 30).
   The tap-word survivor has no test that kills it: no case saturates a tap
   of lines 8 to 11, and the model shows the change moving a saturated tap
   only below the 16 bits that the filter reads.
