@@ -133,7 +133,11 @@ Listed weaknesses:
 - A mask bit stuck at 1 in the clk_dsp copy on a line that is never a peak
   or a neighbour in any case (lines 7, 11 to 14, 22 to 24, for example)
   would go unseen, and with every line masked only BIT = 0 is checked.
-- The top bench runs take 61 s, over the sign-off's 40 s guideline.
+- The top bench runs take 61 s (r23), over the sign-off's 40 s guideline.
+  In CI at 54737f9 they took 78 s, 57 s of them the stall run with
+  +overfull, which must offer 259 symbols of 64 sets at the 128-cycle set
+  rate (17 ms simulated) to fill a 256-word report buffer; the other eleven
+  runs took 21 s together.
 - The three directed runs (`make sim-strobe3 sim-shiftfunc sim-presetnwin`)
   run on the RTL only, outside the sign-off's bench, which holds its maximum
   of 12 runs, so no netlist and no mutant meets them (`doc/design_review.rst`).
