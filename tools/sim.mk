@@ -114,6 +114,47 @@ activity-broken: $(ACTIVITY_NETLISTS)
 	@! { $(call activity_run,$(ACTIVITY_BROKEN),$(ACTIVITY_BROKEN)/workload.saif); }
 	grep -m 3 -E 'BENCH FAIL|rror' $(ACTIVITY_BROKEN)/workload.log
 
+# DIRECTED RUNS ON THE FINAL NETLISTS
+# The three directed runs that the sign-off's bench leaves out, on the final netlists of both levels, from an
+# unknown start with the kit's cell and RAM models and no delays. In these netlists the scan chains are stitched,
+# so the shift into functional use runs through them. The runs share one build and go one after the other.
+GATE_DIR ?= $(BUILD)/checks/gate
+GATE_RUNS := strobe3 shiftfunc presetnwin
+GATE_THREADS ?= 4
+GATE_NETLISTS ?= $(ACTIVITY_NETLISTS)
+
+.PHONY: sim-gate sim-gate-broken
+
+# Folder, netlists, runs. Each run passes when the simulator exits 0 and its last line is BENCH PASS.
+gate_runs = mkdir -p $(1); \
+  printf '%s\n' $(SIM_MODELS) rtl/pnc_pkg.sv $(2) tb/pnc_tb.sv > $(1)/files.f; \
+  failed=0; \
+  for run in $(3); do \
+    poppy sim -f $(1)/files.f -DFUNCTIONAL --timescale 1ns/1ps -nospecify \
+      --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) --cache $(1)/cache \
+      --top pnc_tb --seed $(SIM_SEED) \
+      +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(1)/$$run.log 2>&1; \
+    status=$$?; \
+    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/$$run.log)" = "BENCH PASS" ]; then \
+      echo "$$run on the final netlists: pass"; \
+    else \
+      echo "$$run on the final netlists: FAIL (exit $$status), see $(1)/$$run.log"; \
+      failed=1; \
+    fi; \
+  done; \
+  [ $$failed -eq 0 ]
+
+sim-gate: $(GATE_NETLISTS)
+	@$(call gate_runs,$(GATE_DIR),$(GATE_NETLISTS),$(GATE_RUNS))
+
+# The runs must fail on a top netlist that leaves bit 0 of the report data undriven
+sim-gate-broken: $(GATE_NETLISTS)
+	@mkdir -p $(GATE_DIR)/broken
+	sed 's/\.X(rpt_data\[0\]));/.X());/' $(TOP)/final/final.v > $(GATE_DIR)/broken/pnc_top.v
+	! cmp -s $(TOP)/final/final.v $(GATE_DIR)/broken/pnc_top.v
+	@! { $(call gate_runs,$(GATE_DIR)/broken,$(PART)/final/final.v $(GATE_DIR)/broken/pnc_top.v,$(GATE_RUNS)); }
+	grep -m 3 -E 'BENCH FAIL|rror' $(GATE_DIR)/broken/*.log
+
 # ASSERTION FAULT CASES
 # Every concurrent assertion of the RTL has a case that breaks its property in the smallest unit holding it.
 # Each case runs twice: with +fault it must exit non-zero and report that assertion alone, after the fault;
