@@ -30,7 +30,7 @@ signoff-part: handoff
 	signoff run signoff/pnc_part.toml $(SIGNOFF_FLAGS)
 signoff-top: signoff-part
 	signoff run signoff/pnc_top.toml $(SIGNOFF_FLAGS)
-signoff: signoff-top checks check-scan check-xprop check-floorplan
+signoff: signoff-top checks check-scan check-xprop check-floorplan sim-gate
 	$(MAKE) equiv-part equiv-top
 
 # The README's picture of the routed top, with the partitions' and RAMs' layouts in place (doc/images)

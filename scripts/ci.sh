@@ -56,6 +56,8 @@ functional() {
 physical() {
   step flow make all
   step route_check make route-check
+  step gate make sim-gate
+  step gate_broken make sim-gate-broken
   step equiv_part make equiv-part
   step equiv_top make equiv-top
   step early_part signoff run signoff/pnc_part.toml --early build/pnc_part/layout/spares.def --out "$out/early_part"
