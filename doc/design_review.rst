@@ -143,7 +143,8 @@ First round
      - +test=hop with 5-cycle strobes; +test=strobe3 plays the hop case
        with every strobe exactly 3 cycles long, at six start phases (a
        simulator run of its own, not in the sign-off's bench, which holds
-       its maximum of 12 runs)
+       its maximum of 12 runs; on the RTL and on the final netlists,
+       ``make sim-gate``)
    * - L7
      - A tap clear during a set would be overwritten by the set's
        write-backs, and shift leaves random data in the RAMs.
@@ -153,8 +154,9 @@ First round
        (interface note, Resets).
      - +test=clear; +test=shiftfunc trains the taps, shifts for 3,000
        scan_clk cycles with random inputs and sets, and plays the same case
-       again after the resets (a simulator run of its own, on the RTL only,
-       where scan_in reaches no flop)
+       again after the resets (a simulator run of its own; on the RTL,
+       where scan_in reaches no flop, and on the final netlists, where the
+       shift runs through the stitched chains, ``make sim-gate``)
    * - L8
      - The clk_afe side could leave reset before its clock restarted, and
        reset lengths were not tied to the synchronizers.

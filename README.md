@@ -139,8 +139,14 @@ Listed weaknesses:
   rate (17 ms simulated) to fill a 256-word report buffer; the other eleven
   runs took 21 s together.
 - The three directed runs (`make sim-strobe3 sim-shiftfunc sim-presetnwin`)
-  run on the RTL only, outside the sign-off's bench, which holds its maximum
-  of 12 runs, so no netlist and no mutant meets them (`doc/design_review.rst`).
+  stand outside the sign-off's bench, which holds its maximum of 12 runs, so
+  no mutant meets them (`doc/design_review.rst`). They also run on the final
+  netlists of both levels (`make sim-gate`, part of `make signoff` and CI),
+  where shiftfunc shifts through the stitched chains: all three pass on r23's
+  layouts at 83f1eb2, and a top netlist with one report data bit undriven
+  fails strobe3 and shiftfunc (`make sim-gate-broken`). That run first found
+  the bench's APB monitor judging pready while the chains shift, which the
+  interface note leaves arbitrary; the monitor now skips the shift.
   The cfgstep case is played inside the cfgreset run for the same reason.
 - A configuration copy that lands in the very cycle of a take is left free
   by the interface note (old or new copy, whole); no run places a copy in
@@ -270,8 +276,9 @@ the whole sign-off of both levels, the project's own checks (among them
 `make check-antenna`, the kit's antenna deck made stricter at run time, on
 each level's GDS, about 17 minutes) and the equivalence runs (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`).
 `make ci` is the test command: it runs the model checks, the assertion
-check, three directed bench runs that the sign-off's bench leaves out, the
-stricter antenna check on its drawn bad input,
+check, three directed bench runs that the sign-off's bench leaves out (on
+the RTL, and on the final netlists after the flow, with their broken-netlist
+case), the stricter antenna check on its drawn bad input,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (each
 level's mutants in a run of their own, all four side by side), the flow through routing with the
 route check and the floorplan check, the equivalence runs of both levels,
