@@ -140,14 +140,14 @@ Listed weaknesses:
   runs took 21 s together.
 - The three directed runs (`make sim-strobe3 sim-shiftfunc sim-presetnwin`)
   stand outside the sign-off's bench, which holds its maximum of 12 runs, so
-  no mutant meets them (`doc/design_review.rst`). They also run on the final
+  no mutant meets them (`doc/design_review.rst`); the cfgstep case is played
+  inside the cfgreset run for the same reason. They also run on the final
   netlists of both levels (`make sim-gate`, part of `make signoff` and CI),
   where shiftfunc shifts through the stitched chains: all three pass on r23's
   layouts at 83f1eb2, and a top netlist with one report data bit undriven
   fails strobe3 and shiftfunc (`make sim-gate-broken`). That run first found
   the bench's APB monitor judging pready while the chains shift, which the
   interface note leaves arbitrary; the monitor now skips the shift.
-  The cfgstep case is played inside the cfgreset run for the same reason.
 - A configuration copy that lands in the very cycle of a take is left free
   by the interface note (old or new copy, whole); no run places a copy in
   that cycle.
