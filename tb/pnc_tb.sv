@@ -382,9 +382,7 @@ module pnc_tb;
     if (presetn_low && !presetn && apb_pready !== 1'b0)
       error("apb_pready not low while presetn is low");
     presetn_low = !presetn;
-    // Shift leaves arbitrary values in every register (interface note, Resets), so the outputs are not judged
-    // while the chains shift; in a netlist a register that no functional cycle wrote shifts through as unknown
-    if (init_done && !shift_active && ($isunknown(apb_pready) || $isunknown(apb_pslverr)))
+    if (init_done && ($isunknown(apb_pready) || $isunknown(apb_pslverr)))
       error("apb_pready or apb_pslverr is unknown");
   end
 
