@@ -114,31 +114,38 @@ activity-broken: $(ACTIVITY_NETLISTS)
 	@! { $(call activity_run,$(ACTIVITY_BROKEN),$(ACTIVITY_BROKEN)/workload.saif); }
 	grep -m 3 -E 'BENCH FAIL|rror' $(ACTIVITY_BROKEN)/workload.log
 
+comma := ,
+
 # DIRECTED RUNS ON THE FINAL NETLISTS
-# The three directed runs that the sign-off's bench leaves out, on the final netlists of both levels, from an
-# unknown start with the kit's cell and RAM models and no delays. In these netlists the scan chains are stitched,
-# so the shift into functional use runs through them. The runs share one build and go one after the other.
+# The directed runs that the sign-off's bench leaves out, on the final netlists of both levels, with the kit's
+# cell and RAM models and no delays. strobe3 and presetnwin start unknown. In these netlists the scan chains are
+# stitched, so shiftfunc shifts through them; from an unknown start it fails, because the bench's APB monitor
+# judges apb_pready while the chains shift, where registers that no functional cycle wrote shift through as
+# unknown (sim-gate-shiftfunc, a listed miss). sim-gate-shiftfunc-random starts it from a random two-state
+# state instead, as flops power up, and takes about 17 minutes.
 GATE_DIR ?= $(BUILD)/checks/gate
-GATE_RUNS := strobe3 shiftfunc presetnwin
+GATE_RUNS := strobe3 presetnwin
 GATE_THREADS ?= 4
 GATE_NETLISTS ?= $(ACTIVITY_NETLISTS)
+GATE_START ?= 1
 
-.PHONY: sim-gate sim-gate-broken
+.PHONY: sim-gate sim-gate-broken sim-gate-shiftfunc sim-gate-shiftfunc-random
 
-# Folder, netlists, runs. Each run passes when the simulator exits 0 and its last line is BENCH PASS.
+# Folder, netlists, runs, further simulator options, cache name. Each run passes when the simulator exits 0 and
+# its last line is BENCH PASS.
 gate_runs = mkdir -p $(1); \
   printf '%s\n' $(SIM_MODELS) rtl/pnc_pkg.sv $(2) tb/pnc_tb.sv > $(1)/files.f; \
   failed=0; \
   for run in $(3); do \
-    poppy sim -f $(1)/files.f -DFUNCTIONAL --timescale 1ns/1ps -nospecify \
-      --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) --cache $(1)/cache \
+    poppy sim -f $(1)/files.f -DFUNCTIONAL --timescale 1ns/1ps -nospecify $(4) \
+      --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) --cache $(1)/$(or $(5),cache) \
       --top pnc_tb --seed $(SIM_SEED) \
-      +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(1)/$$run.log 2>&1; \
+      +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(1)/$${run}$(6).log 2>&1; \
     status=$$?; \
-    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/$$run.log)" = "BENCH PASS" ]; then \
-      echo "$$run on the final netlists: pass"; \
+    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/$${run}$(6).log)" = "BENCH PASS" ]; then \
+      echo "$$run on the final netlists$(7): pass"; \
     else \
-      echo "$$run on the final netlists: FAIL (exit $$status), see $(1)/$$run.log"; \
+      echo "$$run on the final netlists$(7): FAIL (exit $$status), see $(1)/$${run}$(6).log"; \
       failed=1; \
     fi; \
   done; \
@@ -146,6 +153,13 @@ gate_runs = mkdir -p $(1); \
 
 sim-gate: $(GATE_NETLISTS)
 	@$(call gate_runs,$(GATE_DIR),$(GATE_NETLISTS),$(GATE_RUNS))
+
+sim-gate-shiftfunc: $(GATE_NETLISTS)
+	@$(call gate_runs,$(GATE_DIR),$(GATE_NETLISTS),shiftfunc)
+
+sim-gate-shiftfunc-random: $(GATE_NETLISTS)
+	@$(call gate_runs,$(GATE_DIR),$(GATE_NETLISTS),shiftfunc,--x-initial 0 --two-state=random:$(GATE_START) \
+	  --two-state-module pnc_top,cache_random,_random,$(comma) random start $(GATE_START))
 
 # The runs must fail on a top netlist that leaves bit 0 of the report data undriven
 sim-gate-broken: $(GATE_NETLISTS)
