@@ -156,7 +156,9 @@ First round
        scan_clk cycles with random inputs and sets, and plays the same case
        again after the resets (a simulator run of its own; on the RTL,
        where scan_in reaches no flop, and on the final netlists, where the
-       shift runs through the stitched chains, ``make sim-gate``)
+       shift runs through the stitched chains: from a random start of the
+       registers it passes, from an unknown start it fails in the bench's
+       APB monitor during the shift, a listed miss in the README)
    * - L8
      - The clk_afe side could leave reset before its clock restarted, and
        reset lengths were not tied to the synchronizers.

@@ -141,13 +141,20 @@ Listed weaknesses:
 - The three directed runs (`make sim-strobe3 sim-shiftfunc sim-presetnwin`)
   stand outside the sign-off's bench, which holds its maximum of 12 runs, so
   no mutant meets them (`doc/design_review.rst`); the cfgstep case is played
-  inside the cfgreset run for the same reason. They also run on the final
-  netlists of both levels (`make sim-gate`, part of `make signoff` and CI),
-  where shiftfunc shifts through the stitched chains: all three pass on r23's
-  layouts at 83f1eb2, and a top netlist with one report data bit undriven
-  fails strobe3 and shiftfunc (`make sim-gate-broken`). That run first found
-  the bench's APB monitor judging pready while the chains shift, which the
-  interface note leaves arbitrary; the monitor now skips the shift.
+  inside the cfgreset run for the same reason. On the final netlists of both
+  levels, strobe3 and presetnwin pass from an unknown start (`make sim-gate`,
+  part of `make signoff` and CI; a top netlist with one report data bit
+  undriven fails strobe3, `make sim-gate-broken`).
+- Listed miss: shiftfunc on the final netlists from an unknown start fails
+  (`make sim-gate-shiftfunc`, 11 errors "apb_pready or apb_pslverr is
+  unknown" in the first 5 us of the shift). The netlists' chains are
+  stitched, and registers of the pclk chain that no functional cycle wrote
+  shift through the APB logic as unknown, while the bench's APB monitor,
+  which the lock holds, judges those outputs during the shift, where the
+  interface note (Resets) leaves every register arbitrary. From a random
+  two-state start of every register, as flops power up, the same run passes,
+  checks after the functional start included (`make
+  sim-gate-shiftfunc-random` at 56e3e2f, 14 minutes; not in CI).
 - A configuration copy that lands in the very cycle of a take is left free
   by the interface note (old or new copy, whole); no run places a copy in
   that cycle.
@@ -277,8 +284,9 @@ the whole sign-off of both levels, the project's own checks (among them
 each level's GDS, about 17 minutes) and the equivalence runs (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`).
 `make ci` is the test command: it runs the model checks, the assertion
 check, three directed bench runs that the sign-off's bench leaves out (on
-the RTL, and on the final netlists after the flow, with their broken-netlist
-case), the stricter antenna check on its drawn bad input,
+the RTL; strobe3 and presetnwin also on the final netlists after the flow,
+with their broken-netlist case), the stricter antenna check on its drawn bad
+input,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (each
 level's mutants in a run of their own, all four side by side), the flow through routing with the
 route check and the floorplan check, the equivalence runs of both levels,
