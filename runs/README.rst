@@ -381,6 +381,16 @@ counts need a routed database and are empty until a level routes.
      - 
      - 0
      - 
+   * - r25 whole sign-off with the added own checks
+     - 56e3e2f (layouts of 201f672)
+     - pnc_part, pnc_top
+     - make signoff: SIGNOFF OPEN at both levels (die-area goals, levels); every own check passes; figures as r23
+     - as r23
+     - 0
+     - as r23
+     - 0
+     - 0
+     - partition 452,275; top 563,799
 
 The bench's mutant and coverage figures are in r05, and the random-start diagnosis
 and the register names of pnc_pos are in r10. r14 records the function checks
@@ -393,4 +403,5 @@ unchanged together with the ECO top's rows (pnc_top_line_mask). r22 wrote releas
 first-pass figures over the rows of pnc_part and pnc_top (its first whole run for
 the partition, the final top's run for the top); the released levels' figures
 stay in the history of the file at r21. r23 wrote the present top's figures over
-pnc_top's rows; the partition's came out unchanged.
+pnc_top's rows; the partition's came out unchanged. r25 recorded both levels again
+and left the file unchanged.
