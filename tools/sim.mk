@@ -122,7 +122,7 @@ comma := ,
 # stitched, so shiftfunc shifts through them; from an unknown start it fails, because the bench's APB monitor
 # judges apb_pready while the chains shift, where registers that no functional cycle wrote shift through as
 # unknown (sim-gate-shiftfunc, a listed miss). sim-gate-shiftfunc-random starts it from a random two-state
-# state instead, as flops power up, and takes about 17 minutes.
+# state instead, as flops power up, and takes about 14 minutes.
 GATE_DIR ?= $(BUILD)/checks/gate
 GATE_RUNS := strobe3 presetnwin
 GATE_THREADS ?= 4
