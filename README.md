@@ -28,8 +28,9 @@ register write that lands while a set is processed acts from the next set
 (the interface note, APB registers); the top was laid out anew for it, and
 the partition is that of the first pass (r22), rebuilt bit for bit. Release
 1.3 is **not signed off**. The whole sign-off (run r23, layouts and checks
-of commit 201f672) gives SIGNOFF OPEN at both levels with only the die-area
-goals open, since the locked goals still hold release 1.1's outline
+of commit 201f672; run again as r25 at 56e3e2f with the own checks added
+since, with the same figures) gives SIGNOFF OPEN at both levels with only
+the die-area goals open, since the locked goals still hold release 1.1's outline
 (`signoff/pending`), and at the top the levels check, which finds the
 partition's run OPEN for that goal. Every own check passes on the final
 layouts. Closure and the release follow once the locked limits hold the
