@@ -94,9 +94,10 @@ or patch is kept for it. The stricter antenna deck, now the own check
 `make check-antenna`, finds no violation in either level's GDS (r24 at
 96fb3b6, on r23's layouts), and fails a drawn gate on a bare long wire
 (`make check-antenna-broken`). CI (`.ci/run` from a clean clone with an empty
-HOME) at 54737f9: 15 passed, 0 failed, in 17 minutes, with the floorplan
-check on the routed layouts of its own flow run; the later commits change
-text only.
+HOME) at e4e4c4c: 17 passed, 0 failed, in 21 minutes, its lock check
+comparing all 76 locked files, with the floorplan check on the routed
+layouts of its own flow run and the directed runs on its netlists; the later
+commits change text only.
 
 Open, each with its figure:
 
